@@ -1,0 +1,561 @@
+Douai-AGE interface
+===================
+
+This document gives everything that can be seen at the ports of ``douai_age``
+and of its channel partition ``age_channel``: pins, link encoding, register
+map and the outcome wherever two requests meet on one resource. The design
+itself and its budgets are described in the plan (``plan.rst``).
+
+All bit numbering is little-endian. Byte ``j`` of a 64-bit word or flit is
+bits ``8j+7`` down to ``8j``. A multi-byte field in the byte stream of a
+segment is little-endian as well.
+
+Ports of douai_age
+------------------
+
+Channel ``c`` (0 to 3) owns bits ``72c+71`` to ``72c`` of the lane buses and
+bits ``8c+7`` to ``8c`` of the credit buses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``rx_clk[3:0]``
+     - in
+     - own
+     - Forwarded clock of the upstream tile, one per channel, 1.0 GHz.
+   * - ``rx_lanes[287:0]``
+     - in
+     - ``rx_clk[c]`` rise
+     - Upstream flits. Per channel, bits 63 to 0 are payload and bits 71
+       to 64 the control code. Valid 250 ps before to 250 ps after each
+       rising edge of ``rx_clk[c]`` at the pins.
+   * - ``rx_rst_n[3:0]``
+     - in
+     - async
+     - Active-low reset of the receive side of channel ``c``.
+   * - ``rx_credit[31:0]``
+     - out
+     - ``clk_core``
+     - Credit code returned to the upstream tile, one byte per channel.
+   * - ``tx_clk[3:0]``
+     - out
+     - ``clk_core``
+     - Forwarded clock, ``clk_core`` as it reaches the transmit flops.
+   * - ``tx_lanes[287:0]``
+     - out
+     - ``tx_clk[c]`` fall
+     - Flits to the downstream tile. They change at the falling edge of
+       ``tx_clk[c]``, every lane within 35 ps of that edge at the pins.
+   * - ``tx_credit[31:0]``
+     - in
+     - ``clk_core``
+     - Credit code from the downstream tile, one byte per channel.
+   * - ``clk_core``
+     - in
+     -
+     - Core clock, 1.0 GHz.
+   * - ``core_rst_n``
+     - in
+     - async
+     - Active-low reset of every ``clk_core`` register of the tile.
+   * - ``lp_wr_valid``, ``lp_wr_ready``
+     - in, out
+     - ``clk_core``
+     - Local write channel. A beat moves when both are high.
+   * - ``lp_wr_last``
+     - in
+     - ``clk_core``
+     - Marks the last beat of the tile's own chunk.
+   * - ``lp_wr_data[255:0]``
+     - in
+     - ``clk_core``
+     - 16 BF16 elements, element ``i`` in bits ``16i+15`` to ``16i``.
+   * - ``lp_rd_req_valid``, ``lp_rd_req_ready``
+     - in, out
+     - ``clk_core``
+     - Local read request channel.
+   * - ``lp_rd_addr[9:0]``
+     - in
+     - ``clk_core``
+     - Index of a 256-bit word (16 elements) of the landing window.
+   * - ``lp_rd_valid``, ``lp_rd_ready``
+     - out, in
+     - ``clk_core``
+     - Local read response channel.
+   * - ``lp_rd_data[255:0]``
+     - out
+     - ``clk_core``
+     - 16 BF16 elements, laid out as ``lp_wr_data``.
+   * - ``cfg_clk``
+     - in
+     -
+     - Register ring clock, 100 MHz.
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - Active-low reset of every ``cfg_clk`` register.
+   * - ``rr_in_valid``, ``rr_in_data[31:0]``
+     - in
+     - ``cfg_clk``
+     - Register ring input from the previous node.
+   * - ``rr_out_valid``, ``rr_out_data[31:0]``
+     - out
+     - ``cfg_clk``
+     - Register ring output to the next node.
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - shift clocks
+     - Scan chains. Chains ``4c`` to ``4c+3`` run through partition
+       ``u_chc``, chains 16 to 18 are ``clk_core`` chains of the top and
+       chain 19 is its ``cfg_clk`` chain.
+
+Ports of age_channel
+--------------------
+
+The partition carries the single-channel form of the ring ports on its west
+and east edges. Every other port is on its south edge and is registered
+inside the partition unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 12 54
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``rx_clk``, ``rx_rst_n``, ``rx_lanes[71:0]``
+     - in
+     -
+     - As the top's channel ports.
+   * - ``rx_credit[7:0]``
+     - out
+     - ``clk_core``
+     - As the top's.
+   * - ``tx_clk``, ``tx_lanes[71:0]``
+     - out
+     -
+     - As the top's.
+   * - ``tx_credit[7:0]``
+     - in
+     - ``clk_core``
+     - As the top's.
+   * - ``clk_core``, ``core_rst_n``
+     - in
+     -
+     - Core clock and the raw core reset, synchronized inside.
+   * - ``land_valid``
+     - out
+     - ``clk_core``
+     - A landing row is presented. Landing never waits.
+   * - ``land_row[10:0]``
+     - out
+     - ``clk_core``
+     - Row of the window: block index times 4 plus the row in the block.
+   * - ``land_data[127:0]``
+     - out
+     - ``clk_core``
+     - Eight BF16 elements of the row.
+   * - ``store_ce``, ``store_addr[7:0]``
+     - out
+     - ``clk_core``
+     - Read request to the channel's compressed store.
+   * - ``store_rdata[63:0]``
+     - in
+     - ``clk_core``
+     - Store word, valid in the cycle after ``store_ce``.
+   * - ``inject_start``
+     - in
+     - ``clk_core``
+     - One-cycle pulse that starts injection of the own segments.
+   * - ``inject_segments[4:0]``
+     - in
+     - ``clk_core``
+     - Number of own segments in the store, held while injection runs.
+   * - ``inject_busy``
+     - out
+     - ``clk_core``
+     - High from the cycle after ``inject_start`` until the last own
+       segment has been sent whole.
+   * - ``clear_errors``
+     - in
+     - ``clk_core``
+     - One-cycle pulse that clears ``errors``.
+   * - ``errors[3:0]``
+     - out
+     - ``clk_core``
+     - Sticky channel errors: bit 0 link protocol, bit 1 segment aborted,
+       bit 2 block outside the window, bit 3 cut segment received (normal
+       after a preemption upstream, kept for observation).
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - shift clocks
+     - Chains 0 and 1 are ``clk_core``, chain 2 is ``rx_clk``, chain 3
+       holds the falling-edge transmit flops.
+
+Flits and control codes
+-----------------------
+
+A flit is 72 bits: eight payload bytes on lanes 63 to 0 and a control code
+on lanes 71 to 64. A segment is exactly nine flits, flit 0 carrying the
+header in bytes 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Code
+     - Name
+     - Meaning
+   * - ``0x00``
+     - IDLE
+     - No flit. Not written into the receiver's FIFO and costs no credit.
+   * - ``0x01``
+     - HEAD
+     - Flit 0 of a segment. A HEAD that arrives while a segment is open
+       ends that segment as cut (see below).
+   * - ``0x02``
+     - BODY
+     - Flits 1 to 7 of a segment.
+   * - ``0x03``
+     - TAIL
+     - Flit 8, which closes the segment.
+   * - ``0x04``
+     - ABORT
+     - Closes the open segment as aborted. Its payload is zero.
+   * - ``0x80``
+     - LINKDOWN
+     - The transmitting side is in reset. Not written into the FIFO.
+
+Every other code, a BODY or TAIL with no open segment, a TAIL that is not
+flit 8, a HEAD or BODY where flit 8 is due, and an ABORT with no open
+segment are protocol errors. Such a flit is written into the FIFO like
+any other non-idle flit, sets ``errors[0]`` and closes an open segment as
+aborted.
+
+Segment header
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4:0
+     - origin
+     - Tile that injected the segment.
+   * - 5
+     - format
+     - 0 for FP8 blocks, 1 for sparse blocks.
+   * - 10:6
+     - hops
+     - Tiles after the receiving one that must still receive the segment.
+       A tile that receives hops of zero lands the segment and does not
+       forward it.
+   * - 15:11
+     - blocks
+     - Number of whole blocks in the segment, 1 to 17.
+   * - 25:16
+     - first
+     - Window index of the first block. Block ``k`` of the segment has
+       index ``first + 4k``, since the blocks of one channel are every
+       fourth block of the window.
+   * - 31:26
+     - reserved
+     - Zero when sent, ignored when received.
+
+A forwarding tile sends the header with hops decremented by one and every
+other bit unchanged. The blocks follow the header from byte 4 back to back,
+and the bytes after the last block up to byte 71 are zero.
+
+Blocks
+------
+
+An FP8 block is 33 bytes: the scale byte ``s``, then elements 0 to 31 as
+E4M3 bytes. A sparse block is a 32-bit bitmap (bit ``i`` set when element
+``i`` is nonzero) followed by the BF16 value of each set bit in increasing
+element order, two bytes each, so it is 4 to 68 bytes long.
+
+Dequantization of an E4M3 byte ``b`` with scale ``s`` gives the BF16 value
+below. ``e`` is ``b[6:3]``, ``m`` is ``b[2:0]`` and the sign is always
+``b[7]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - E4M3 input
+     - BF16 output
+   * - ``e = 15``, ``m = 7`` (NaN)
+     - ``0x7FC0`` with the sign of ``b``
+   * - ``e = 0``, ``m = 0``
+     - zero with the sign of ``b``
+   * - ``e = 0``, ``m > 0``
+     - ``m`` times ``2^(s - 136)``, normalized
+   * - otherwise
+     - exponent field ``e + s - 7``, mantissa ``{m, 0000}``
+
+A result whose exponent field would be zero or below is zero with the sign
+of ``b``. One whose exponent field would be 255 or more is infinity with the
+sign of ``b``.
+
+Window and banks
+----------------
+
+The landing window holds 16,384 BF16 elements: 512 blocks of 32, each block
+four rows of eight elements. Row ``q`` of block ``g`` (window row
+``4g + q``) is stored in bank pair ``P = xbar[g mod 4]``, bank ``2P + (q mod
+2)``, at address ``2 * floor(g / 4) + floor(q / 2)``. Local word ``w`` on the
+local port is rows ``2(w mod 2)`` and ``2(w mod 2) + 1`` of block
+``floor(w / 2)``, in the low and high 128 bits.
+
+A block whose index is 512 or more is not written and sets the channel's
+``errors[2]``. The segment goes on, and so does its forwarding.
+
+Credit lanes
+------------
+
+The credit code moves one byte per ``clk_core`` cycle from the receiver of
+a link back to its transmitter. Credits count FIFO slots, one slot a flit,
+and are returned in units of four slots (32 bytes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Code
+     - Name
+     - Meaning
+   * - ``0x00``
+     - IDLE
+     - Nothing.
+   * - ``0x41``
+     - RETURN
+     - Four more slots are free. The transmitter adds 4 to its credit.
+   * - ``0x86``
+     - GRANT
+     - The receiver has flushed its FIFO. The transmitter sets its credit to
+       24 and may send.
+   * - ``0xC0``
+     - LINKDOWN
+     - The receive side is in reset. The transmitter sets its credit to 0.
+
+Any other code is a protocol error of the transmit side. It sets
+``errors[0]`` and changes no credit.
+
+Transmit rules
+--------------
+
+* A segment is sent only when the transmitter's credit covers it: 9 slots
+  for a forwarded segment, 18 for an own segment. The 9 slots are taken
+  from the credit when the HEAD is sent.
+* Forwarded segments go first. When a forwarded HEAD is ready while an own
+  segment is being sent, the HEAD goes out in the next flit and the own
+  segment is cut there. The own segment is sent again, whole, once the
+  transmitter is free.
+* A segment that ends early (cut, aborted or closed by a link-down) gives
+  back to the credit the slots that it reserved and did not use. An ABORT
+  flit uses one slot.
+* The flits of a forwarded segment leave in the order they arrived, and the
+  packer never inserts an own flit between them. A forwarded segment can
+  have IDLE flits between its flits when the upstream one had them.
+
+Receive rules
+-------------
+
+* Every HEAD, BODY, TAIL or ABORT flit is written into the next FIFO slot.
+  A slot is free again once both the forward and the landing read pointers
+  have passed it, and every fourth freed slot returns a RETURN code.
+* A segment that is cut or aborted keeps the blocks that were complete
+  before its end. These were landed and, where forwarded, have been sent
+  on. The incomplete block is dropped. An aborted segment sets
+  ``errors[1]``. A cut segment sets ``errors[3]``.
+* Landing the same block twice writes the same data, so a cut segment that
+  is sent again leaves the window as if it had been sent once.
+
+Register ring
+-------------
+
+The ring carries packets of two beats on consecutive ``cfg_clk`` cycles with
+``rr_in_valid`` high. The node presents every beat on ``rr_out_*`` one cycle
+later. A beat with ``rr_in_valid`` high after a cycle with it low, or after
+the second beat of a packet, is a command beat. The next beat is its data
+beat, and a command beat that is not followed by one is passed on and not
+executed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:30
+     - op
+     - ``01`` read, ``10`` write. Other values are passed on unchanged.
+   * - 29
+     - done
+     - Set by the node that executed the packet. A packet with done set is
+       passed on unchanged.
+   * - 28:24
+     - hop
+     - A node receiving hop 0 (and done clear) executes the packet. Any
+       other node decrements hop and passes it on.
+   * - 23:8
+     - reserved
+     - Passed on unchanged.
+   * - 7:0
+     - address
+     - Byte address of the register. Bits 1 and 0 are ignored.
+
+For a read, the executing node replaces the data beat with the register's
+value. For a write, it passes the data beat unchanged. A read of an address
+with no register returns zero, and a write there does nothing.
+
+Registers
+---------
+
+Configuration registers are held in the ``clk_core`` domain. A write reaches
+them through a request and acknowledge handshake that takes at most 8
+``cfg_clk`` cycles, and the next write to this node must come no earlier
+than 8 ``cfg_clk`` cycles after the previous data beat. A write that comes
+earlier is dropped and sets ``CFG_ERR[0]``. Reads return a copy of every
+register that the core side sends to the ``cfg_clk`` domain at least every
+8 ``cfg_clk`` cycles, so a read returns the state of at most 8 ``cfg_clk``
+cycles ago. A read of a register within 16 ``cfg_clk`` cycles after a write
+to it may return the old value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 12 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x00``
+     - ID
+     - R
+     - ``0xA6E00001``
+     - Constant.
+   * - ``0x04``
+     - COMMAND
+     - W
+     - 0
+     - Bit 0 starts a gather, bit 1 clears ``ERRORS``. Each write is applied
+       once. Reads return 0.
+   * - ``0x08``
+     - TILE
+     - RW
+     - 0
+     - Bits 4:0, origin written into own segment headers.
+   * - ``0x0C``
+     - HOPS
+     - RW
+     - 30
+     - Bits 4:0, hops written into own segment headers.
+   * - ``0x10``
+     - FORMAT
+     - RW
+     - 0
+     - Bit 0, format of the next chunk: 0 FP8, 1 sparse.
+   * - ``0x14``
+     - BASE
+     - RW
+     - 0
+     - Bits 8:0, window index of the first block of the next chunk.
+   * - ``0x18``
+     - XBAR
+     - RW
+     - ``0xE4``
+     - Bits ``2k+1:2k``, bank pair of blocks with index ``k`` mod 4.
+   * - ``0x20``
+     - STATUS
+     - R
+     - 0
+     - Bits 3:0 injection busy per channel, bits 7:4 injection done per
+       channel since the last start, bit 8 chunk load in progress, bit 9
+       start pending.
+   * - ``0x24``
+     - SEGMENTS
+     - R
+     - 0
+     - Bits ``5c+4:5c``, own segments held in store ``c``.
+   * - ``0x28``
+     - ERRORS
+     - R
+     - 0
+     - Bits ``4c+3:4c``, ``errors`` of channel ``c``. Bit 16 bank conflict,
+       bit 17 store full, bit 18 chunk not a whole number of blocks, bit 19
+       local write outside the window.
+   * - ``0x2C``
+     - CFG_ERR
+     - R
+     - 0
+     - Bit 0 write overrun, bit 1 write lost to a reset. Cleared by the
+       same command as ``ERRORS``, and by ``cfg_rst_n``.
+
+Local port
+----------
+
+Writes carry the tile's own chunk, two beats a block, starting at window
+index ``BASE``. A beat whose block index is 512 or more is not written,
+its block is left out of the stores, and ``ERRORS[19]`` is set. Beat ``n`` of the chunk is written to word ``2 BASE + n``, and
+the same beats go through the encoder into the compressed stores, block
+``BASE + floor(n/2)`` to store ``(BASE + floor(n/2)) mod 4``. The beat with
+``lp_wr_last`` ends the chunk. A chunk must be a whole number of blocks.
+When ``lp_wr_last`` comes with an even beat, that beat is written to the
+banks, its block is left out of the stores, and ``ERRORS[18]`` is set.
+
+A read request returns one 256-bit word on the response channel. Responses
+come in request order. The request channel is ready while the response
+buffer has room.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two channels land on one bank in one cycle (two blocks of the same
+       index mod 4 on different channels, or two entries of ``XBAR`` equal)
+     - The lower channel's row is written. The other row is dropped and
+       ``ERRORS[16]`` is set.
+   * - Local write and a landing row on a bank of the same pair
+     - The landing row is written. The local write waits
+       (``lp_wr_ready`` low) and is written in a later cycle.
+   * - Local read and a landing row on a bank of the same pair
+     - The landing row is written. The read waits and is served in a later
+       cycle.
+   * - Local read and local write in one cycle
+     - The write goes first. A read of the word being written in that cycle
+       returns the new data, because the read is served later.
+   * - Local write while a gather is injecting
+     - ``lp_wr_ready`` stays low until injection has ended on every channel.
+   * - Start command during a chunk load
+     - The start is held (``STATUS[9]``) and applied once the last segment
+       of the chunk is in its store.
+   * - Start command while injection runs
+     - Ignored.
+   * - Register write during a gather
+     - ``TILE``, ``HOPS``, ``FORMAT`` and ``BASE`` take effect for the next
+       chunk load. ``XBAR`` takes effect for every row landed or read from
+       the cycle after it is applied.
+   * - Landing a block that the local port is reading
+     - The order is free. The read returns either the old or the new row,
+       per row.

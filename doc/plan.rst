@@ -1,0 +1,553 @@
+Douai-AGE plan
+==============
+
+Douai-AGE is the all-gather engine of one compute tile. The 32 tiles of the
+chip form a ring on four independent channels, and every tile lands every
+other tile's chunk in its own landing window. A chunk leaves its origin
+compressed, crosses up to 31 tiles still compressed, and is decompressed to
+BF16 at every tile it reaches. The engine is built in ASAP7 at 1.0 GHz at the
+slow corner (SS, 0.63 V, 100 C) as four hardened channel partitions
+(``age_channel``, instances ``u_ch0`` to ``u_ch3``) and a top level
+(``douai_age``) that holds the twelve memories.
+
+Ports, link codes, registers and the outcome of colliding requests are given
+in the interface document (``interface.rst``). This document gives the
+operation behind them, the budgets and the physical plan.
+
+Data flow
+---------
+
+The tile's own chunk comes in on the local port, 16 BF16 elements a beat and
+two beats a block. Every beat is written unchanged into the landing banks,
+and the encoder compresses each 32-element block to FP8 or to a sparse
+block, as ``FORMAT`` says. Block ``g`` of the window goes to channel ``g mod
+4``. The store writer of that channel packs its blocks into segments and
+writes them into the channel's 256x64 compressed store.
+
+A segment is always nine flits (72 bytes): a 4-byte header and as many whole
+blocks as fit in the other 68 bytes, zero-padded. An FP8 block is 33 bytes,
+so a segment holds two of them. A sparse block is 4 to 68 bytes, so a
+segment holds 1 to 17. The header carries the origin tile, the format, the
+remaining hop count, the number of blocks and the index of the first block.
+Fixed-length segments let credit move around the ring in whole segments,
+and the block count tells padding from an all-zero sparse block.
+
+When software writes the start command, each channel's transmit packer reads
+its store and sends the own segments to the east. A flit that arrives on the
+west edge is captured on ``rx_clk`` into the channel's asynchronous FIFO. Two
+read pointers read the FIFO on ``clk_core``:
+
+* The forward pointer sends segments with a nonzero hop count across the
+  partition to the packer, which sends them east with the hop count
+  decremented.
+* The landing pointer feeds the unpacker, which splits the segment into
+  blocks and each block into rows of eight elements. The dequantizer turns
+  a row into eight BF16 values, and the row goes to the top's crossbar and
+  into the banks.
+
+A FIFO slot is freed once both pointers have passed it, and every four freed
+slots return one credit unit upstream. Forwarding therefore never waits for
+landing. A sparse block with fewer than 14 nonzero values arrives faster than
+a row a cycle can land it, so a long run of such blocks is landing-limited:
+the FIFO fills, credit returns slow down and the upstream tile sends at the
+landing rate. Forwarding latency is unchanged, because the forward pointer
+leads.
+
+Link protocol
+-------------
+
+Credit and the bubble rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter keeps a count of free slots in the downstream FIFO. It sets
+the count to 24 on a GRANT code, adds 4 on each RETURN code, and takes 9
+when it sends a HEAD. A forwarded segment may start when the count is at
+least 9. An own segment may start only when the count is at least 18, so
+that a whole segment of space is always left for the forwarded traffic
+behind it. Because every segment is nine flits, free space moves around the
+ring in whole segments, and a ring in which every tile injects at once
+cannot fill every FIFO. The ring model (``model/ring.m``) checks this with
+three tiles, including a landing-limited tile.
+
+The check sits at the east end of the partition beside the registered
+``tx_credit`` input. It is one compare and one subtract against a constant,
+so it closes in one cycle whatever the block sizes are.
+
+Preemption
+~~~~~~~~~~
+
+A forwarded flit must not wait behind an own segment, since the forwarding
+latency limit holds whenever downstream credit is available. When a
+forwarded HEAD reaches the packer while an own segment is going out, the
+HEAD is sent in the next flit and the own segment is cut there. The own
+segment gave back its unsent slots, and its 18-slot start rule left at least
+9 for the HEAD, so the HEAD always has credit.
+
+The receiver sees the HEAD while a segment is open and closes the open one as
+cut. It keeps the blocks that were complete and drops the incomplete one.
+A tile that was forwarding the cut segment sends the HEAD on in the same way,
+so the cut travels with the segment. The packer sends the cut segment again,
+whole, once no forwarded segment is waiting. Landing the blocks a second
+time writes the same data.
+
+A cut costs bandwidth, not correctness. At the start of a gather every tile
+sends its first own segment at once, and the first forwarded HEAD arrives
+about eight cycles later, so the first own segments are often cut in their
+last flits. They are sent again in the first gap of nine free cycles. With a
+fully loaded ring, own injection waits until forwarded traffic thins out, as
+it did in the plan before preemption.
+
+Link reset
+~~~~~~~~~~
+
+Either end of a link can be reset alone, so the link carries its own reset
+handshake:
+
+1. A tile whose transmit side is in reset (``core_rst_n``) sends LINKDOWN on
+   its control lanes. Its credit count is zero after reset.
+2. A tile whose receive side is in reset (``core_rst_n`` or ``rx_rst_n[c]``)
+   sends LINKDOWN on its credit lanes. The transmitter that sees it sets its
+   credit to zero, closes an open segment without sending more of it, and
+   waits. The rest of a forwarded segment that was going out is read from
+   the FIFO and dropped. An own segment that was going out is sent again
+   later.
+3. A receiver that sees LINKDOWN on the control lanes closes its open segment
+   as aborted, flushes its FIFO, and sends LINKDOWN on its credit lanes until
+   the control lanes have left LINKDOWN.
+4. A receiver that is out of reset and sees no LINKDOWN on the control lanes
+   sends one GRANT. Before that it sends LINKDOWN.
+5. When a FIFO is flushed while its forward pointer has a segment open, the
+   packer sends an ABORT downstream in place of the missing flits, so the
+   segment does not stay open at the next tile.
+6. A segment that ends early gives back to the transmitter's count the slots
+   it reserved and did not use, so a cut or abort loses no credit.
+
+The unpacker starts again only at a HEAD. A flit that comes between the end
+of a segment and the next HEAD is a protocol error and is skipped.
+
+The link model (``model/link.m``) checks rules 1 to 6 with a reset of either
+end at any step, and finds no lost credit, FIFO overflow, lost or duplicated
+block, or deadlock.
+
+Channel partition
+-----------------
+
+Receiver and FIFO
+~~~~~~~~~~~~~~~~~
+
+The 72 lanes are captured by plain flops on ``rx_clk`` with no logic ahead
+of them, which keeps the input path short and the hold window even. In the
+next cycle a non-idle flit is written into slot ``wptr`` of the 24-slot FIFO
+and the write pointer advances. The pointers count over 48 states, so a full
+FIFO can be told from an empty one. They are kept in a Gray code taken from
+codes 8 to 55 of the 6-bit reflected code, which changes one bit at the wrap
+as well. The write pointer crosses to ``clk_core`` through a two-flop
+synchronizer, and slot data is read only where the synchronized pointer
+shows it written.
+
+Sizing the FIFO
+~~~~~~~~~~~~~~~
+
+Line rate needs enough slots to cover a credit loop, plus the slots that a
+credit unit holds back, plus one segment. The credit loop, counted from one
+credit check to the next check that can use the returned credit, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Transmit register and falling-edge launch
+     - 1.5
+   * - Capture, slot write, synchronizer and read register downstream
+     - 5
+   * - Credit return register (``rx_credit``)
+     - 1
+   * - ``tx_credit`` input register and count update
+     - 1.5
+   * - Total
+     - 9
+
+A credit unit holds back up to 3 slots, and a segment is 9, so line rate
+needs at least 9 + 3 + 9 = 21 slots. Own injection into an idle link needs
+18 slots of credit, which the same 21 cover. ``D`` is therefore 24, the top
+of the accepted range, and the three extra slots absorb the worst
+``rx_clk`` phase.
+
+Forward path and packer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The forward read register at the west end decides from the header whether a
+segment is forwarded (hops nonzero) or skipped, and decrements the hop count.
+Two register stages carry the forwarded flit across the partition. The
+packer at the east end chooses between the forwarded flit and the own
+segment, checks credit and loads the transmit register, whose falling-edge
+copy drives the lanes. ``tx_clk`` is taken from the same clock branch as the
+falling-edge flops.
+
+Forwarding latency is counted from the ``rx_clk`` edge that captures a flit
+at the west pins to the ``tx_clk`` edge that presents it at the east pins,
+in core cycles, at the worst phase of ``rx_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Capture register (``rx_clk``)
+     - 0
+   * - Slot write and pointer update (``rx_clk``)
+     - 1
+   * - Pointer synchronizer, two flops plus phase
+     - 3
+   * - Forward read register, hop decision
+     - 1
+   * - Two register stages across the partition
+     - 2
+   * - Packer, credit check and transmit register
+     - 1
+   * - Falling-edge launch
+     - 0.5
+   * - Total
+     - 8.5
+
+The limit is 10 cycles, which leaves 1.5 cycles. Because forwarded segments
+preempt own segments, the same figure holds for every forwarded flit that
+finds credit, whether or not the transmitter was busy.
+
+Unpacker and dequantizer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unpacker keeps a byte window over the flits of the landing pointer. It
+reads the header, then for each block the scale byte or bitmap, and keeps
+them with the block's elements across flit boundaries. It hands one row a
+cycle to the dequantizer: eight E4M3 bytes and the scale, or eight bitmap
+bits with the values for the set bits. The dequantizer and the sparse
+expander produce eight BF16 values (128 bits), and the row leaves the
+partition with its window row number. An FP8 segment lands 64 elements in 9
+cycles. A sparse block lands in 4 cycles, so the input rate is met while
+blocks hold 14 or more nonzero values.
+
+Encoder and store writer
+------------------------
+
+FP8 encoding
+~~~~~~~~~~~~
+
+The encoder follows the shared-scale FP8 rules of the OCP microscaling
+format (E4M3 elements, E8M0 scale). For a block of 32 BF16 values with
+exponent fields ``E``:
+
+* ``emax`` is the largest ``E`` among values with ``0 < E < 255``. The scale
+  byte is ``emax - 8``, or 0 when that is negative or when the block has no
+  such value.
+* A value with ``E = 255`` (infinity or NaN) becomes the E4M3 NaN with its
+  sign. A value with ``E = 0`` (zero or subnormal) becomes zero with its
+  sign.
+* Any other value is divided by ``2^(s - 127)`` and rounded to nearest, ties
+  to even, to E4M3, subnormals included. A result above 448 in magnitude
+  saturates to 448. A result below half the smallest subnormal is zero.
+
+With this scale the largest value of the block lands in the top binade of
+E4M3, so values from 448 to 512 times the scale saturate. That is the same
+clipping as the microscaling format.
+
+Sparse encoding
+~~~~~~~~~~~~~~~
+
+Bitmap bit ``i`` is set when bits 14 to 0 of element ``i`` are not all zero.
+A negative zero is therefore dropped and lands as positive zero. Every other
+value, subnormal, infinite or NaN, is carried unchanged.
+
+Segment packing
+~~~~~~~~~~~~~~~
+
+Each channel's store writer takes its blocks in window order and packs them
+greedily: a block joins the open segment if the segment then holds at most 68
+bytes of blocks and at most 17 blocks, and otherwise starts a new one. The
+last beat of the chunk closes every open segment. The header takes
+``TILE``, ``FORMAT`` and ``HOPS`` as they were when the chunk's first beat
+was accepted. A store holds 28 segments (252 words). A block that would need
+a 29th sets ``ERRORS[17]`` and is left out.
+
+The encoder accepts a beat every cycle. A store writer takes one word a
+cycle, and one block of dense sparse data needs nine, so with sparse blocks
+of more than 28 nonzero values the local port can drop ``lp_wr_ready`` for a
+cycle now and then.
+
+Configuration and status crossing
+---------------------------------
+
+The ring node and a mirror of the registers run on ``cfg_clk``. The
+configuration registers themselves are on ``clk_core``. A write loads a
+held address and value on the ``cfg_clk`` side and toggles a request bit.
+The core side applies the write when it sees the toggle through its
+synchronizer and toggles an acknowledge bit back. Each request is applied
+once, because the core side applies a write only when the request bit
+differs from its own copy. Status goes the other way in the same manner: the
+core side loads every readable register into a held word, toggles a request,
+and loads it again once the ``cfg_clk`` side has taken it. Reads on the ring
+are answered from the last word taken.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 12 40
+
+   * - Clock
+     - Source
+     - Period
+     - Contents
+   * - ``clk_core``
+     - port ``clk_core``
+     - 1.0 ns
+     - all logic not listed below
+   * - ``rx_clk0`` to ``rx_clk3``
+     - port ``rx_clk[c]``
+     - 1.0 ns
+     - capture flops and FIFO write side of channel ``c``
+   * - ``tx_clk0`` to ``tx_clk3``
+     - generated from ``clk_core`` on port ``tx_clk[c]``
+     - 1.0 ns
+     - forwarded clock
+   * - ``cfg_clk``
+     - port ``cfg_clk``
+     - 10 ns
+     - register ring node, register mirror, handshake halves
+
+The rx clocks are mesochronous to ``clk_core`` and timed as asynchronous.
+Every crossing keeps a bound of one ``clk_core`` period, with a
+``set_max_delay`` and no hold check, and none is cut by clock groups. The
+crossings are the four FIFOs, the configuration and status handshakes and
+the reset synchronizers.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port, synchronized in its
+domain by a two-flop synchronizer and used as a synchronous reset, since no
+ASAP7 scan flop has an asynchronous reset. A reset of either domain of a
+channel clears both sides of that channel's FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Minimum
+     - What it does alone
+   * - ``core_rst_n``
+     - 64 ``clk_core`` cycles
+     - Every ``clk_core`` register returns to reset, including the
+       configuration registers. Each channel's FIFO is flushed on both
+       sides, ``tx_lanes`` carry LINKDOWN and ``rx_credit`` LINKDOWN, the
+       own segments are forgotten (``SEGMENTS`` reads 0), and the local
+       port is not ready and drops a response it held. The ``cfg_clk`` side
+       of the handshake is cleared, and a register write in flight is lost
+       and sets ``CFG_ERR[1]``. Memories keep their contents.
+   * - ``rx_rst_n[c]``
+     - 32 ``rx_clk`` cycles
+     - Channel ``c``'s FIFO is flushed on both sides, the unpacker drops its
+       open segment, an open forwarded segment is closed by an ABORT
+       downstream, and ``rx_credit`` carries LINKDOWN, then GRANT once the
+       reset has ended. The transmit side and the other channels go on.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - The ring node passes nothing (``rr_out_valid`` low), the mirror and
+       ``CFG_ERR`` clear, and both halves of both handshakes clear. A write
+       whose request was in flight is applied once or not at all. The
+       configuration registers keep their values, and reads show them again
+       within 8 ``cfg_clk`` cycles after the reset ends.
+
+The ``core_rst_n`` minimum covers three ``cfg_clk`` cycles for the handshake
+clear on the ``cfg_clk`` side plus the synchronizers. The ``rx_rst_n`` minimum
+covers the synchronizer into ``clk_core``, the LINKDOWN code reaching the
+upstream tile, and one credit loop for the flits and ABORT already on their
+way, so they arrive while the FIFO is still held in reset. After each reset
+ends, the first transfer is accepted in the next cycle: a local write or
+read, a ring packet, or a flit after the GRANT.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - as above
+     - ``scan_en = 0``
+   * - shift
+     - every clock port at 10 ns (100 MHz), tx clocks follow ``clk_core``
+     - ``scan_en = 1``
+
+Every flop is on a scan chain. A chain holds one clock domain and one edge,
+and no chain ends on the first stage of a synchronizer. The falling-edge
+transmit flops (SDFL) form a chain of their own in each partition. Scan is
+added after synthesis by our own odb script, which swaps each flop for its
+scan twin and stitches chains by location. ASAP7's scan flops have only an
+inverted output, so a chain inverts at every stage, and the shift test
+expects that.
+
+Port budgets
+------------
+
+The top's budgets are the specification's. Each partition budget follows from
+the top's by subtracting the top-level wire and port buffer between the
+partition pin and the top pin, which is at most 100 ps for the credit ports
+(the partitions are inset 4 um from the die edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Port group
+     - Top
+     - ``age_channel``
+   * - ``rx_lanes``
+     - valid 250 ps either side of ``rx_clk`` at the pin
+     - same, against the partition pin
+   * - ``tx_lanes``
+     - within 35 ps of the falling edge of ``tx_clk``
+     - within 25 ps, leaving 10 ps for the top's matched buffers
+   * - ``rx_credit``, ``tx_credit``
+     - 450 ps output and input delay
+     - 550 ps
+   * - landing, store, injection, status
+     - internal
+     - 400 ps output and input delay on the south edge
+
+Floorplan
+---------
+
+The die is 2.5:1, long west to east. Utilization at the top counts the
+top's cells, the SRAMs and the partitions over the core. The core is first
+sized from the planned cell counts, and the figures below are corrected from
+the first synthesis (see the run records).
+
+.. code-block:: text
+
+    north: rr_*, cfg_clk, cfg_rst_n, scan_*
+   +--------------------------------------------------------------------+
+   | ring node, register mirror, handshakes (north channel, 8 um)       |
+   | u_ch0   rx, FIFO | unpacker, dequantizer  | forward path, packer   |
+   | u_ch1                                                              |
+   | u_ch2                                                              |
+   | u_ch3                                                              |
+   | [B0 B1] [B2 B3] [B4 B5] [B6 B7] crossbar | local port, encoder | S0-S3 |
+   +--------------------------------------------------------------------+
+    south: lp_*, clk_core, core_rst_n
+   west: rx_* per channel, level with its strip      east: tx_* likewise
+
+From north to south there is an 8 um channel for the ring node, the four
+partition strips with 3 um channels between them, and a 92 um band for the
+memories, whose height is set by the 84 um banks. The banks sit under the
+partitions' landing logic in mirrored pairs whose pin edges face a shared
+channel with their crossbar logic. The stores sit under the transmit end.
+Landing data leaves each strip on its south edge and reaches the band on M7,
+because the partitions use M1 to M6. The partitions are inset 4 um from the
+west and east edges for the top's port buffers. No top-level channel is
+wider than 12 um.
+
+Clock trees
+-----------
+
+``clk_core`` enters at the middle of the south edge. A trunk runs north
+through the channels to each partition's ``clk_core`` pin at the middle of
+its south edge, and the partition's own tree spreads about 200 um each way.
+Insertion must stay under 600 ps and skew under 100 ps across the hierarchy.
+The SRAM clock pins are kept on the register tree. Each ``rx_clk[c]`` feeds
+only the capture flops and the FIFO write side at the west end of its strip,
+within 350 ps and 80 ps of skew. The lanes are timed against the clock at the
+pin, so insertion eats into hold: with the 250 ps window a lane needs a delay
+of at least ``1.05 I - 230`` ps at the fast corner, where ``I`` is the
+insertion. We aim at about 150 ps of insertion at SS, so plain lanes meet hold
+without delay cells. ``tx_clk[c]`` is taken at the east end of strip ``c``
+from the leaf branch that clocks the transmit flops, and the clock and lane
+output paths are matched.
+
+Power
+-----
+
+Partitions have M1 and M2 rails with M5 and M6 straps, and their supply pins
+are on M6. The top adds M5 and M6 in its own regions and over the SRAMs,
+whose supply pins are M4 stripes, and M7 straps over the whole die. Static
+IR drop is 3% per rail in all, shared as 1.0% inside a partition and 2.0% at
+the top. The SRAMs are taken at 3 mW (256x64) and 5 mW (256x128).
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Level
+     - Planned cells
+     - Synthesized
+   * - Receiver and FIFO (72 bits x 24)
+     - ``age_channel``
+     - 5,500
+     - see runs
+   * - Unpacker
+     - ``age_channel``
+     - 6,000
+     - see runs
+   * - Dequantizer and sparse expander
+     - ``age_channel``
+     - 7,000
+     - see runs
+   * - Credit accounting
+     - ``age_channel``
+     - 1,500
+     - see runs
+   * - Forward path and packer
+     - ``age_channel``
+     - 4,500
+     - see runs
+   * - Reset synchronizers, status
+     - ``age_channel``
+     - 1,500
+     - see runs
+   * - Encoder
+     - ``douai_age``
+     - 6,000
+     - see runs
+   * - Store writers
+     - ``douai_age``
+     - 2,000
+     - see runs
+   * - Crossbar and bank control
+     - ``douai_age``
+     - 3,500
+     - see runs
+   * - Local port
+     - ``douai_age``
+     - 1,000
+     - see runs
+   * - Ring node, mirror, handshakes
+     - ``douai_age``
+     - 1,500
+     - see runs
+
+Verification
+------------
+
+The reference model (``tb/age_ref_pkg.sv``) is written from this document and
+the interface document. It encodes and decodes blocks bit-exactly, packs
+segments, and keeps the expected landing window and forwarded segment
+stream. The top-level testbench acts as the upstream and downstream tiles on
+all four channels, with real credit loops and random ``rx_clk`` phases, and as
+the local port and the previous node of the register ring. Its workload run
+keeps all four channels at line rate and prints ``FIGURE
+forward_latency_cycles`` (the longest latency of any forwarded flit that
+found downstream credit, busy transmitter or not), ``FIGURE
+channel_flits_per_cycle`` and ``FIGURE landed_elements_per_cycle``.
