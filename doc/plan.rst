@@ -270,7 +270,8 @@ bytes of blocks and at most 17 blocks, and otherwise starts a new one. The
 last beat of the chunk closes every open segment. The header takes
 ``TILE``, ``FORMAT`` and ``HOPS`` as they were when the chunk's first beat
 was accepted. A store holds 28 segments (252 words). A block that would need
-a 29th sets ``ERRORS[17]`` and is left out.
+a 29th sets ``ERRORS[17]``, and it and every later block of that store are
+left out, since a segment's blocks must have consecutive indices.
 
 The encoder accepts a beat every cycle. A store writer takes one word a
 cycle, and one block of dense sparse data needs nine, so with sparse blocks

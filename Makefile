@@ -1,0 +1,32 @@
+# Douai-AGE build entry points
+
+SHELL := /bin/bash
+THREADS ?= 4
+RTL_FILES := rtl/age_pkg.sv $(filter-out rtl/age_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES := $(sort $(wildcard tb/models/*.sv)) tb/age_ref_pkg.sv $(filter-out tb/age_ref_pkg.sv tb/age_ref_selftest_tb.sv,$(sort $(wildcard tb/*.sv)))
+
+.PHONY: all model bench refmodel ci lint
+
+all: bench
+
+# Protocol models (outside CI)
+model:
+	$(MAKE) -C model
+
+# Reference model self-test
+refmodel:
+	mkdir -p build/refmodel
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Mdir build/refmodel/obj \
+	  --top-module age_ref_selftest_tb rtl/age_pkg.sv tb/age_ref_pkg.sv tb/age_ref_selftest_tb.sv
+	build/refmodel/obj/Vage_ref_selftest_tb | tee build/refmodel/selftest.log
+	tail -1 build/refmodel/selftest.log | grep -qx 'BENCH PASS'
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module douai_age $(RTL_FILES) $(sort $(wildcard tb/models/*.sv))
+
+# The sign-off command's function checks, as CI runs them
+bench:
+	signoff run signoff/douai_age.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+-include flow/flow.mk

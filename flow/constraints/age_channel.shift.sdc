@@ -1,0 +1,46 @@
+# age_channel, scan shift mode at 100 MHz (units: ps, fF)
+
+# Clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name rx_clk -period 10000 [get_ports rx_clk]
+
+# tx_clk follows clk_core in shift as well.
+create_generated_clock -name tx_clk -source [get_ports clk_core] -divide_by 1 [get_ports tx_clk]
+
+set_case_analysis 1 [get_ports scan_en]
+
+source flow/constraints/common.sdc
+
+# Scan ports, half the shift period, each chain on its own clock
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set rx_outside [at_mean_arrival rx_clk]
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[3]}]
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[3]}]
+set_input_delay {*}$core_outside -max 5000 $core_chains
+set_input_delay {*}$core_outside -min 0 $core_chains
+set_output_delay {*}$core_outside -max 5000 $core_chain_outputs
+set_output_delay {*}$core_outside -min 0 $core_chain_outputs
+set_input_delay {*}$rx_outside -max 5000 [get_ports {scan_in[2]}]
+set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$rx_outside -max 5000 [get_ports {scan_out[2]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[2]}]
+
+# Functional ports keep their budgets, so no output is left unconstrained while shifting.
+set_input_delay -clock rx_clk -max 750 [get_ports {rx_lanes[*]}]
+set_input_delay -clock rx_clk -min 250 [get_ports {rx_lanes[*]}]
+set core_inputs [get_ports {tx_credit[*] store_rdata[*] inject_start inject_segments[*] clear_errors}]
+set core_outputs [get_ports {tx_lanes[*] rx_credit[*] land_valid land_row[*] land_data[*] store_ce store_addr[*] inject_busy errors[*]}]
+set_input_delay {*}$core_outside -max 550 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 550 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Asynchronous resets go only to two-flop synchronizers.
+set reset_ports [get_ports {core_rst_n rx_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# Crossings between rx_clk and clk_core, bounded to the functional period and with no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
