@@ -193,7 +193,7 @@ inside the partition unless the table says otherwise.
    * - ``errors[3:0]``
      - out
      - ``clk_core``
-     - Sticky channel errors: bit 0 link protocol, bit 1 segment aborted,
+     - Sticky channel errors: bit 0 link protocol, bit 1 ABORT received,
        bit 2 block outside the window, bit 3 cut segment received (normal
        after a preemption upstream, kept for observation).
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
@@ -232,12 +232,19 @@ header in bytes 0 to 3.
    * - ``0x04``
      - ABORT
      - Closes the open segment as aborted. Its payload is zero.
+   * - ``0x05``
+     - CUT
+     - Closes the open segment as cut. Its payload is zero. A tile sends it
+       when a forwarded segment was cut upstream by a segment that it does
+       not forward (hops of zero), so the segment does not stay open
+       downstream.
    * - ``0x80``
      - LINKDOWN
      - The transmitting side is in reset. Not written into the FIFO.
 
-Every other code, a BODY or TAIL with no open segment, a TAIL that is not
-flit 8, a HEAD or BODY where flit 8 is due, and an ABORT with no open
+A HEAD closes an open segment as cut at any flit, including where flit 8
+is due. Every other code, a BODY or TAIL with no open segment, a TAIL that
+is not flit 8, a BODY where flit 8 is due, and an ABORT or CUT with no open
 segment are protocol errors. Such a flit is written into the FIFO like
 any other non-idle flit, sets ``errors[0]`` and closes an open segment as
 aborted.
@@ -365,8 +372,10 @@ Transmit rules
   segment is cut there. The own segment is sent again, whole, once the
   transmitter is free.
 * A segment that ends early (cut, aborted or closed by a link-down) gives
-  back to the credit the slots that it reserved and did not use. An ABORT
-  flit uses one slot.
+  back to the credit the slots that it reserved and did not use. An ABORT or
+  CUT flit uses one slot. The count may therefore include the unused slots of
+  the open segment, and a forwarded HEAD that closes it needs 9 slots of
+  that count.
 * The flits of a forwarded segment leave in the order they arrived, and the
   packer never inserts an own flit between them. A forwarded segment can
   have IDLE flits between its flits when the upstream one had them.
@@ -377,10 +386,12 @@ Receive rules
 * Every HEAD, BODY, TAIL or ABORT flit is written into the next FIFO slot.
   A slot is free again once both the forward and the landing read pointers
   have passed it, and every fourth freed slot returns a RETURN code.
-* A segment that is cut or aborted keeps the blocks that were complete
+* A segment that is cut (by a HEAD or CUT) or aborted keeps the blocks that were complete
   before its end. These were landed and, where forwarded, have been sent
-  on. The incomplete block is dropped. An aborted segment sets
-  ``errors[1]``. A cut segment sets ``errors[3]``.
+  on. The incomplete block is dropped. A segment closed by an ABORT code or
+  by a protocol error sets ``errors[1]``, and a cut segment sets
+  ``errors[3]``. A flush (a reset, or LINKDOWN on the control lanes) drops
+  the open segment and sets neither.
 * Landing the same block twice writes the same data, so a cut segment that
   is sent again leaves the window as if it had been sent once.
 

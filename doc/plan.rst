@@ -86,7 +86,9 @@ segment gave back its unsent slots, and its 18-slot start rule left at least
 The receiver sees the HEAD while a segment is open and closes the open one as
 cut. It keeps the blocks that were complete and drops the incomplete one.
 A tile that was forwarding the cut segment sends the HEAD on in the same way,
-so the cut travels with the segment. The packer sends the cut segment again,
+so the cut travels with the segment. When that HEAD is not forwarded itself
+(its hop count is zero), the tile sends a CUT code in its place, so the cut
+segment does not stay open downstream and block own injection there. The packer sends the cut segment again,
 whole, once no forwarded segment is waiting. Landing the blocks a second
 time writes the same data.
 
@@ -273,10 +275,14 @@ was accepted. A store holds 28 segments (252 words). A block that would need
 a 29th sets ``ERRORS[17]``, and it and every later block of that store are
 left out, since a segment's blocks must have consecutive indices.
 
-The encoder accepts a beat every cycle. A store writer takes one word a
-cycle, and one block of dense sparse data needs nine, so with sparse blocks
-of more than 28 nonzero values the local port can drop ``lp_wr_ready`` for a
-cycle now and then.
+The encoder accepts a beat every cycle for FP8 data and for sparse blocks of
+up to 14 nonzero values. A sparse block of 16 or more nonzero values needs a
+segment of its own, nine store words, while its channel gets a new block
+every eight cycles, so the store port alone limits such data to 8/9 of a beat
+a cycle. Each store writer buffers four words, which gives 0.90 beats a cycle
+at 16 to 20 nonzero values and 0.43 for fully dense blocks (simulated on the
+loader alone). Reaching 8/9 for dense blocks would take about eight words of
+buffer per channel.
 
 Configuration and status crossing
 ---------------------------------

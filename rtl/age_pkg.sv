@@ -19,6 +19,7 @@ package age_pkg;
   localparam logic [7:0] CTL_BODY = 8'h02;
   localparam logic [7:0] CTL_TAIL = 8'h03;
   localparam logic [7:0] CTL_ABORT = 8'h04;
+  localparam logic [7:0] CTL_CUT = 8'h05;
   localparam logic [7:0] CTL_LINKDOWN = 8'h80;
 
   // Credit codes
