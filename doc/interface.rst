@@ -497,8 +497,8 @@ to it may return the old value.
      - R
      - 0
      - Bits 3:0 injection busy per channel, bits 7:4 injection done per
-       channel since the last start, bit 8 chunk load in progress, bit 9
-       start pending.
+       channel (cleared by a start, set when that channel's injection
+       ends), bit 8 chunk load in progress, bit 9 start pending.
    * - ``0x24``
      - SEGMENTS
      - R
@@ -531,8 +531,11 @@ When ``lp_wr_last`` comes with an even beat, that beat is written to the
 banks, its block is left out of the stores, and ``ERRORS[18]`` is set.
 
 A read request returns one 256-bit word on the response channel. Responses
-come in request order. The request channel is ready while the response
-buffer has room.
+come in request order. The request channel is ready while its two-entry
+request queue has room, and requests and responses together hold up to five
+reads, which sustains one read a cycle while ``lp_rd_ready`` stays high. A
+read and a write of the same word are served in the order they were
+accepted, and a write accepted in the same cycle goes first.
 
 Where requests meet
 -------------------
@@ -546,7 +549,7 @@ Where requests meet
    * - Two channels land on one bank in one cycle (two blocks of the same
        index mod 4 on different channels, or two entries of ``XBAR`` equal)
      - The lower channel's row is written. The other row is dropped and
-       ``ERRORS[16]`` is set.
+       ``ERRORS[16]`` is set, whatever the two addresses are.
    * - Local write and a landing row on a bank of the same pair
      - The landing row is written. The local write waits
        (``lp_wr_ready`` low) and is written in a later cycle.
@@ -565,8 +568,10 @@ Where requests meet
      - Ignored.
    * - Register write during a gather
      - ``TILE``, ``HOPS``, ``FORMAT`` and ``BASE`` take effect for the next
-       chunk load. ``XBAR`` takes effect for every row landed or read from
-       the cycle after it is applied.
+       chunk load. ``XBAR`` takes effect from the cycle after it is applied:
+       a landing row uses the value when it is captured beside the banks, a
+       local write the value when its beat was accepted, and a local read
+       the value when it is issued to the banks.
    * - Landing a block that the local port is reading
      - The order is free. The read returns either the old or the new row,
        per row.

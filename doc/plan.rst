@@ -374,9 +374,17 @@ The ``core_rst_n`` minimum covers three ``cfg_clk`` cycles for the handshake
 clear on the ``cfg_clk`` side plus the synchronizers. The ``rx_rst_n`` minimum
 covers the synchronizer into ``clk_core``, the LINKDOWN code reaching the
 upstream tile, and one credit loop for the flits and ABORT already on their
-way, so they arrive while the FIFO is still held in reset. After each reset
-ends, the first transfer is accepted in the next cycle: a local write or
-read, a ring packet, or a flit after the GRANT.
+way, so they arrive while the FIFO is still held in reset.
+
+A reset port is synchronized before it acts, so each domain leaves reset on
+the third edge of its clock after the port rises. The first transfer is
+accepted in the cycle after that: ``lp_wr_ready`` and ``lp_rd_req_ready``
+rise three ``clk_core`` cycles after ``core_rst_n``, and the ring node passes
+beats from the third ``cfg_clk`` edge after ``cfg_rst_n``. A register write
+whose data beat arrives while the core side is in reset, or within three
+``cfg_clk`` cycles after ``core_rst_n`` rises, is dropped and sets
+``CFG_ERR[1]``. While the core side is in reset, reads return the registers'
+reset values.
 
 Modes and scan
 --------------
