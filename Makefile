@@ -5,7 +5,7 @@ THREADS ?= 4
 RTL_FILES := rtl/age_pkg.sv $(filter-out rtl/age_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES := $(sort $(wildcard tb/models/*.sv)) tb/age_ref_pkg.sv $(filter-out tb/age_ref_pkg.sv tb/age_ref_selftest_tb.sv,$(sort $(wildcard tb/*.sv)))
 
-.PHONY: all model bench refmodel ci lint
+.PHONY: all model bench refmodel ci ci-function ci-flow lint
 
 all: bench
 
@@ -29,4 +29,16 @@ lint:
 bench:
 	signoff run signoff/douai_age.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
--include flow/flow.mk
+# Landing checks: function, placement of the partition, early sign-off of both levels
+ci: ci-function ci-flow
+
+ci-function:
+	signoff lock
+	signoff run signoff/douai_age.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/age_channel.toml --only lock,design -j $(THREADS) --out build/signoff/ci-channel-design
+
+ci-flow: check-floorplan-age_channel synth-douai_age
+	signoff run signoff/age_channel.toml --early build/age_channel/3_place.odb -j $(THREADS) --out build/signoff/ci-early-channel
+	signoff run signoff/douai_age.toml --early build/douai_age/1_synth.v -j $(THREADS) --out build/signoff/ci-early-top
+
+include flow/flow.mk

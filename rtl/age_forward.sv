@@ -56,6 +56,7 @@ module age_forward (
   logic                 is_body;
   logic                 is_tail;
   logic                 is_abort;
+  logic                 is_cut;
   logic                 tail_due;
   logic                 continues;
 
@@ -100,6 +101,7 @@ module age_forward (
   assign is_body = control == CTL_BODY;
   assign is_tail = control == CTL_TAIL;
   assign is_abort = control == CTL_ABORT;
+  assign is_cut = control == CTL_CUT;
   assign tail_due = position_q == 4'(SEGMENT_FLITS - 1);
   assign continues = is_body && !tail_due;
 
@@ -136,7 +138,7 @@ module age_forward (
         position_next = position_q + 4'd1;
         item_valid = segment_q == SEGMENT_FORWARD;
         item_close = !continues;
-        error_protocol = !(continues || (is_tail && tail_due) || is_abort);
+        error_protocol = !(continues || (is_tail && tail_due) || is_abort || is_cut);
         if (!continues) begin
           segment_next = SEGMENT_NONE;
         end

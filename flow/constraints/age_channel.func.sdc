@@ -33,11 +33,15 @@ set_output_delay {*}$core_outside -max 550 $credit_outputs
 set_output_delay {*}$core_outside -min 0 $credit_outputs
 
 set south_inputs [get_ports {store_rdata[*] inject_start inject_segments[*] clear_errors}]
-set south_outputs [get_ports {land_valid land_row[*] land_data[*] store_ce store_addr[*] inject_busy errors[*] scan_out[*]}]
+set south_outputs [get_ports {land_valid land_row[*] land_data[*] store_ce store_addr[*] inject_busy errors[*] scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core_outside -max 400 $south_inputs
 set_input_delay {*}$core_outside -min 0 $south_inputs
 set_output_delay {*}$core_outside -max 400 $south_outputs
 set_output_delay {*}$core_outside -min 0 $south_outputs
+
+# Chain 3 ends on a falling-edge transmit flop, so its output counts from the falling edge.
+set_output_delay {*}$core_outside -clock_fall -max 400 [get_ports {scan_out[3]}]
+set_output_delay {*}$core_outside -clock_fall -min 0 [get_ports {scan_out[3]}]
 
 # Asynchronous resets go only to two-flop synchronizers. The bound keeps their wire short.
 set reset_ports [get_ports {core_rst_n rx_rst_n}]

@@ -15,12 +15,18 @@ source flow/constraints/common.sdc
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set rx_outside [at_mean_arrival rx_clk]
-set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[3]}]
-set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[3]}]
+set core_chains [get_ports {scan_in[0] scan_in[1]}]
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1]}]
 set_input_delay {*}$core_outside -max 5000 $core_chains
 set_input_delay {*}$core_outside -min 0 $core_chains
 set_output_delay {*}$core_outside -max 5000 $core_chain_outputs
 set_output_delay {*}$core_outside -min 0 $core_chain_outputs
+
+# Chain 3 holds the falling-edge transmit flops, so its ports count from the falling edge.
+set_input_delay {*}$core_outside -clock_fall -max 5000 [get_ports {scan_in[3]}]
+set_input_delay {*}$core_outside -clock_fall -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$core_outside -clock_fall -max 5000 [get_ports {scan_out[3]}]
+set_output_delay {*}$core_outside -clock_fall -min 0 [get_ports {scan_out[3]}]
 set_input_delay {*}$rx_outside -max 5000 [get_ports {scan_in[2]}]
 set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[2]}]
 set_output_delay {*}$rx_outside -max 5000 [get_ports {scan_out[2]}]

@@ -59,9 +59,15 @@ set_input_delay {*}$cfg_outside -min 0 $ring_inputs
 set_output_delay {*}$cfg_outside -max 5000 $ring_outputs
 set_output_delay {*}$cfg_outside -min 0 $ring_outputs
 
-# Scan outputs are tied low in this mode but still get a budget.
-set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Scan outputs keep a budget in this mode. Chains 3, 7, 11 and 15 end on falling-edge transmit flops.
+for {set chain 0} {$chain < 20} {incr chain} {
+    set edge {}
+    if {$chain < 16 && $chain % 4 == 3} {
+        set edge -clock_fall
+    }
+    set_output_delay {*}$core_outside {*}$edge -max 400 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core_outside {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # Asynchronous resets go only to two-flop synchronizers. The bound keeps their wire short.
 set reset_ports [get_ports {core_rst_n cfg_rst_n rx_rst_n[*]}]

@@ -21,17 +21,21 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set cfg_outside [at_mean_arrival cfg_clk]
 for {set chain 0} {$chain < 20} {incr chain} {
+    set edge {}
     if {$chain == 19} {
         set outside $cfg_outside
     } elseif {$chain < 16 && $chain % 4 == 2} {
         set outside [at_mean_arrival rx_clk[expr {$chain / 4}]]
+    } elseif {$chain < 16 && $chain % 4 == 3} {
+        set outside $core_outside
+        set edge -clock_fall
     } else {
         set outside $core_outside
     }
-    set_input_delay {*}$outside -max 5000 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max 5000 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$outside {*}$edge -max 5000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside {*}$edge -max 5000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # Functional ports keep loose budgets, so no output is left unconstrained while shifting.

@@ -1,0 +1,38 @@
+# Sign-off of the top level
+include = "signoff/douai_age.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/douai_age/1_synth.v"
+odb = "build/douai_age/6_final.odb"
+gds = "build/douai_age/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/douai_age.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/douai_age.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "age_channel"
+lef = "build/age_channel/age_channel.lef"
+gds = "build/age_channel/6_final.gds"
+lib = { slow = "build/age_channel/views/age_channel_slow.lib", typical = "build/age_channel/views/age_channel_typical.lib", fast = "build/age_channel/views/age_channel_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis by our own odb script"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,149 @@
+// Previous node of the register ring
+module age_ring_master (
+  input  logic        cfg_clk,
+  input  bit          checks_on,
+  input  bit          node_in_reset,
+  output logic        rr_in_valid,
+  output logic [31:0] rr_in_data,
+  input  logic        rr_out_valid,
+  input  logic [31:0] rr_out_data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [1:0] OP_READ = 2'b01;
+  localparam logic [1:0] OP_WRITE = 2'b10;
+  localparam int DONE_BIT = 29;
+
+  int errors = 0;
+  longint cycle = 0;
+  longint last_write_cycle = -100;
+  longint reset_cycle = -100;
+  longint release_cycle = -100;
+  bit was_in_reset = 0;
+
+  // Beat the node sampled at the last edge, and its kind
+  logic sampled_valid = 0;
+  logic [31:0] sampled_data = '0;
+  bit sampled_command = 0;
+  bit read_here = 0;
+  bit sampled_read_data = 0;
+
+  longint replies = 0;
+  logic [31:0] last_reply = '0;
+
+  initial begin
+    rr_in_valid = 1'b0;
+    rr_in_data = '0;
+  end
+
+  function automatic void error(input string text);
+    errors++;
+    if (errors <= 10) $display("ERROR %0t ring: %s", $realtime, text);
+  endfunction
+
+  function automatic logic [31:0] command(input logic [1:0] op, input logic [4:0] hop, input logic [7:0] address);
+    return {op, 1'b0, hop, 16'd0, address};
+  endfunction
+
+  // Expected output of a command beat that a data beat follows
+  function automatic logic [31:0] passed_command(input logic [31:0] data);
+    logic [31:0] result;
+    result = data;
+    if ((data[31:30] == OP_READ || data[31:30] == OP_WRITE) && !data[DONE_BIT]) begin
+      if (data[28:24] == 5'd0) result[DONE_BIT] = 1'b1;
+      else result[28:24] = data[28:24] - 5'd1;
+    end
+    return result;
+  endfunction
+
+  always @(posedge cfg_clk) begin
+    logic in_valid;
+    logic [31:0] in_data;
+    bit command_beat;
+    bit checking;
+    logic [31:0] expected;
+    cycle++;
+    in_valid = rr_in_valid;
+    in_data = rr_in_data;
+    if (node_in_reset && !was_in_reset) reset_cycle = cycle;
+    if (!node_in_reset && was_in_reset) release_cycle = cycle;
+    was_in_reset = node_in_reset;
+
+    // Output of the beat sampled at the previous edge
+    checking = checks_on && !node_in_reset && cycle > release_cycle + 3;
+    if (checks_on && node_in_reset && cycle > reset_cycle + 3 && rr_out_valid)
+      error("rr_out_valid high while cfg_rst_n is asserted");
+    if (checking) begin
+      if (rr_out_valid !== sampled_valid) error($sformatf("rr_out_valid %b, expected %b", rr_out_valid, sampled_valid));
+      else if (sampled_valid) begin
+        if (sampled_command) begin
+          expected = passed_command(sampled_data);
+          if (in_valid || !(sampled_data[28:24] == 5'd0)) begin
+            if (rr_out_data !== expected)
+              error($sformatf("command beat %h passed as %h, expected %h", sampled_data, rr_out_data, expected));
+          end else if (rr_out_data !== expected && rr_out_data !== sampled_data) begin
+            error($sformatf("lone command beat %h passed as %h", sampled_data, rr_out_data));
+          end
+        end else if (sampled_read_data) begin
+          last_reply = rr_out_data;
+          replies++;
+        end else begin
+          if (rr_out_data !== sampled_data)
+            error($sformatf("data beat %h passed as %h", sampled_data, rr_out_data));
+          last_reply = rr_out_data;
+          replies++;
+        end
+      end
+    end
+
+    // Kind of the beat the node samples now
+    command_beat = in_valid && (!sampled_valid || !sampled_command);
+    sampled_read_data = in_valid && !command_beat && sampled_command && read_here;
+    if (command_beat) read_here = in_data[31:30] == OP_READ && !in_data[DONE_BIT] && in_data[28:24] == 5'd0;
+    sampled_valid = in_valid;
+    sampled_data = in_data;
+    sampled_command = command_beat;
+  end
+
+  // Inputs change 1 ns after the edge, so no simulator ordering of the node's
+  // flops against this task can matter.
+  task automatic drive(input logic valid, input logic [31:0] data);
+    @(posedge cfg_clk);
+    #1;
+    rr_in_valid <= valid;
+    rr_in_data <= valid ? data : 32'($urandom);
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) drive(1'b0, '0);
+  endtask
+
+  // Two beats and a gap, then the reply of the data beat
+  task automatic packet(input logic [31:0] first, input logic [31:0] second, output logic [31:0] reply);
+    longint earlier;
+    longint start;
+    earlier = replies;
+    drive(1'b1, first);
+    drive(1'b1, second);
+    if (first[31:30] == OP_WRITE) last_write_cycle = cycle;
+    drive(1'b0, '0);
+    start = cycle;
+    while (replies == earlier && cycle < start + 6) @(posedge cfg_clk);
+    if (replies == earlier) error($sformatf("no reply to packet %h", first));
+    reply = last_reply;
+  endtask
+
+  task automatic write(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] reply;
+    while (cycle < last_write_cycle + 10) @(posedge cfg_clk);
+    packet(command(OP_WRITE, 5'd0, address), value, reply);
+    if (reply !== value) error($sformatf("write data %h passed as %h", value, reply));
+  endtask
+
+  task automatic read(input logic [7:0] address, output logic [31:0] value);
+    packet(command(OP_READ, 5'd0, address), 32'($urandom), value);
+  endtask
+
+endmodule
