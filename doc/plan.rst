@@ -88,9 +88,15 @@ cut. It keeps the blocks that were complete and drops the incomplete one.
 A tile that was forwarding the cut segment sends the HEAD on in the same way,
 so the cut travels with the segment. When that HEAD is not forwarded itself
 (its hop count is zero), the tile sends a CUT code in its place, so the cut
-segment does not stay open downstream and block own injection there. The packer sends the cut segment again,
-whole, once no forwarded segment is waiting. Landing the blocks a second
-time writes the same data.
+segment does not stay open downstream and block own injection there.
+
+The packer sends the cut segment again, whole, once no forwarded segment is
+waiting and ``8 * (origin mod 8) + 7`` cycles have passed since the cut,
+where origin is the tile's own origin field. Landing the blocks a second
+time writes the same data. The wait matters at the start of a gather: when
+every tile sends at once, each own HEAD can cut the next tile's own segment,
+and with equal resend times that pattern would repeat without end (the ring
+model shows such a cycle). Different waits on neighbouring tiles break it.
 
 A cut costs bandwidth, not correctness. At the start of a gather every tile
 sends its first own segment at once, and the first forwarded HEAD arrives

@@ -76,6 +76,11 @@ module age_tx_packer (
   logic [71:0] transmit_next;
   logic        hold_q;
 
+  // resend wait after a cut
+  logic [2:0]  origin_q;
+  logic [5:0]  backoff_q;
+  logic        backoff_done;
+
   // transmit registers
   logic [71:0] transmit_q;
   logic [71:0] launch_q;
@@ -128,7 +133,7 @@ module age_tx_packer (
 
   // own segments in the gaps
   assign own_start = own_valid && own_first && !candidate_valid && !open_forward_q
-                     && !open_own_q && own_room_q && !credit_down_q;
+                     && !open_own_q && own_room_q && !credit_down_q && backoff_done;
   assign own_continue = own_valid && open_own_q && !send_head && !credit_down_q;
   assign send_own = own_start || own_continue;
   assign own_pop = send_own;
@@ -144,6 +149,28 @@ module age_tx_packer (
   end
 
   assign sent = forward_out || send_own;
+
+  // When every tile of the ring starts at once, each own HEAD can cut the
+  // next tile's own segment, and equal resend times would repeat that for
+  // ever. The wait after a cut depends on our own origin, so neighbours send
+  // again at different times.
+  always_ff @(posedge clk) begin
+    if (own_start) begin
+      origin_q <= own_data[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backoff_q <= '0;
+    end else if (own_restart) begin
+      backoff_q <= {origin_q, 3'b111};
+    end else if (!backoff_done) begin
+      backoff_q <= backoff_q - 6'd1;
+    end
+  end
+
+  assign backoff_done = backoff_q == '0;
 
   // open segment
   always_ff @(posedge clk) begin
