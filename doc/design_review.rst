@@ -120,3 +120,26 @@ and the protocol models by their file.
      - The packer sends ABORT downstream when the FIFO is flushed under an
        open forwarded segment.
      - ``model/link.m``, ``test=rxreset``
+   * - R3-1
+     - high
+     - Found by the ring model: a forwarded segment cut upstream by a HEAD
+       whose hop count ends at this tile stays open downstream, and with
+       every tile starting at once all three packers wait on open segments.
+     - A skipped HEAD that cuts a forwarded segment sends a CUT code in its
+       place.
+     - ``model/ring.m``, ``test=lasthop``
+   * - R3-2
+     - medium
+     - Found by the ring model: when every tile starts at once, each own HEAD
+       can cut the next tile's own segment, and equal resend times repeat
+       the pattern without progress.
+     - The resend after a cut waits ``8 * (origin mod 8) + 7`` cycles. The
+       untimed model cannot check progress, and the bench has one tile, so
+       this fix is covered by reasoning only.
+     - Not covered by a run (listed as open)
+   * - R3-3
+     - medium
+     - Found by the bench: the forward path flagged a received CUT as a
+       protocol error.
+     - CUT is accepted as the end of an open forwarded segment.
+     - ``test=lasthop``

@@ -211,12 +211,15 @@ module age_block_encoder (
           next_present[q] = present[q] && !shift[q][s];
         end
       end
-      value = next_value;
-      shift = next_shift;
-      present = next_present;
+      for (int q = 0; q < 16; q++) begin
+        value[q] = next_value[q];
+        shift[q] = next_shift[q];
+        present[q] = next_present[q];
+      end
     end
 
-    packed_value = value;
+    for (int l = 0; l < 16; l++)
+      packed_value[l] = value[l];
   end
 
   // Stage three registers

@@ -155,12 +155,16 @@ module age_segment_packer
 
   // Rotation into the slots, by 1, 2, 4 and 8 units
   logic [15:0] rotated [5][16];
+  logic [3:0]  rotation;
+
+  assign rotation = current.rotation;
 
   always_comb begin
-    rotated[0] = unit;
+    for (int q = 0; q < 16; q++)
+      rotated[0][q] = unit[q];
     for (int k = 0; k < 4; k++) begin
       for (int q = 0; q < 16; q++)
-        rotated[k + 1][q] = current.rotation[k] ? rotated[k][(q + 16 - (1 << k)) % 16] : rotated[k][q];
+        rotated[k + 1][q] = rotation[k] ? rotated[k][(q + 16 - (1 << k)) % 16] : rotated[k][q];
     end
   end
 

@@ -224,7 +224,7 @@ module age_segment_planner
 
     p.first_fresh = slot_mask(p.first_slot, touched);
     if (byte_in_word != 3'd0)
-      p.first_fresh[p.first_slot] = 1'b0;
+      p.first_fresh = p.first_fresh & ~(4'b0001 << p.first_slot);
     p.first_done = slot_mask(p.first_slot, complete);
 
     p.second_slot = p.first_slot + first_words[1:0];

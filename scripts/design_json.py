@@ -61,9 +61,9 @@ def files_of(found, names):
 
 def bench_files():
     models = sorted(path.relative_to(ROOT).as_posix() for path in (ROOT / "tb" / "models").glob("*.sv"))
-    helpers = sorted(path.relative_to(ROOT).as_posix() for path in (ROOT / "tb").glob("age_*.sv")
+    bench_units = sorted(path.relative_to(ROOT).as_posix() for path in (ROOT / "tb").glob("age_*.sv")
                      if path.name not in ("age_ref_pkg.sv", "age_ref_selftest_tb.sv"))
-    return models, ["tb/age_ref_pkg.sv", *helpers, "tb/douai_age_tb.sv"]
+    return models, ["tb/age_ref_pkg.sv", *bench_units, "tb/douai_age_tb.sv"]
 
 
 def design(top, files, bench):
