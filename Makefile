@@ -5,7 +5,7 @@ THREADS ?= 4
 RTL_FILES := rtl/age_pkg.sv $(filter-out rtl/age_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES := $(sort $(wildcard tb/models/*.sv)) tb/age_ref_pkg.sv $(filter-out tb/age_ref_pkg.sv tb/age_ref_selftest_tb.sv,$(sort $(wildcard tb/*.sv)))
 
-.PHONY: all model bench refmodel ci ci-function ci-flow lint
+.PHONY: all model bench refmodel ci ci-function ci-flow lint fourstate
 
 all: bench
 
@@ -25,6 +25,14 @@ refmodel:
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module douai_age $(RTL_FILES) $(sort $(wildcard tb/models/*.sv))
 
+# Four-state reset check (Icarus)
+fourstate:
+	scripts/fourstate.sh
+
+# Scan shift through every chain of a placed level
+scan-shift-%: build/%/3_place.odb
+	scripts/scan_shift.sh $*
+
 # The sign-off command's function checks, as CI runs them
 bench:
 	signoff run signoff/douai_age.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
@@ -32,12 +40,12 @@ bench:
 # Landing checks: function, placement of the partition, early sign-off of both levels
 ci: ci-function ci-flow
 
-ci-function:
+ci-function: fourstate
 	signoff lock
 	signoff run signoff/douai_age.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
 	signoff run signoff/age_channel.toml --only lock,design -j $(THREADS) --out build/signoff/ci-channel-design
 
-ci-flow: check-floorplan-age_channel synth-douai_age
+ci-flow: check-floorplan-age_channel scan-shift-age_channel synth-douai_age
 	signoff run signoff/age_channel.toml --early build/age_channel/3_place.odb -j $(THREADS) --out build/signoff/ci-early-channel
 	signoff run signoff/douai_age.toml --early build/douai_age/1_synth.v -j $(THREADS) --out build/signoff/ci-early-top
 
