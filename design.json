@@ -48,11 +48,6 @@
       "target_ns": 1.0
     },
     {
-      "port": "rx_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
       "port": "cfg_clk",
       "period_ns": 10.0,
       "target_ns": 10.0

@@ -92,8 +92,7 @@ def main():
     top = design("douai_age", files_of(found, every), {
         "top": "douai_age_tb", "files": models + bench, "inc": [], "seconds": 40, "plusargs": BENCH_RUNS})
     top["macros"] = KIT_MACROS + ["age_channel"]
-    top["clocks"] += [{"port": "rx_clk", "period_ns": 1.0, "target_ns": 1.0},
-                      {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}]
+    top["clocks"] += [{"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}]
     top["more_resets"] = [{"port": "rx_rst_n", "active": "low", "sync": False},
                           {"port": "cfg_rst_n", "active": "low", "sync": False}]
     rest = [path for path in files_of(found, every) if path not in files_of(found, channel) or path in packages()]

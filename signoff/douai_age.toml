@@ -28,6 +28,28 @@ lef = "build/age_channel/age_channel.lef"
 gds = "build/age_channel/6_final.gds"
 lib = { slow = "build/age_channel/views/age_channel_slow.lib", typical = "build/age_channel/views/age_channel_typical.lib", fast = "build/age_channel/views/age_channel_fast.lib" }
 
+# Budgets beyond the specification's: scan ports in functional mode and functional ports while shifting
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tx_clk*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

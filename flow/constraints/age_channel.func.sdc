@@ -7,6 +7,7 @@ create_clock -name rx_clk -period 1000 [get_ports rx_clk]
 # tx_clk is clk_core forwarded from the transmit flops' branch, so the lanes are timed against it at the pin.
 create_generated_clock -name tx_clk -source [get_ports clk_core] -divide_by 1 [get_ports tx_clk]
 
+# Functional mode holds the scan enable low.
 set_case_analysis 0 [get_ports scan_en]
 
 source flow/constraints/common.sdc
@@ -39,12 +40,22 @@ set_input_delay {*}$core_outside -min 0 $south_inputs
 set_output_delay {*}$core_outside -max 400 $south_outputs
 set_output_delay {*}$core_outside -min 0 $south_outputs
 
+# Scan inputs reach only scan multiplexers, which case analysis turns off here.
+set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+
+# The forwarded clock is also an output, with no budget of its own: the lanes are judged against it.
+set_output_delay -clock clk_core 0 [get_ports tx_clk]
+
 # Chain 3 ends on a falling-edge transmit flop, so its output counts from the falling edge.
 set_output_delay {*}$core_outside -clock_fall -max 400 [get_ports {scan_out[3]}]
 set_output_delay {*}$core_outside -clock_fall -min 0 [get_ports {scan_out[3]}]
 
-# Asynchronous resets go only to two-flop synchronizers. The bound keeps their wire short.
+# Asynchronous resets go only to two-flop synchronizers. The zero input delay gives the
+# synchronizers' first stages a start point, and the bound keeps their wire short.
 set reset_ports [get_ports {core_rst_n rx_rst_n}]
+set_input_delay -clock clk_core 0 [get_ports core_rst_n]
+set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

@@ -7,6 +7,7 @@ create_clock -name rx_clk -period 10000 [get_ports rx_clk]
 # tx_clk follows clk_core in shift as well.
 create_generated_clock -name tx_clk -source [get_ports clk_core] -divide_by 1 [get_ports tx_clk]
 
+# Shift mode holds the scan enable high.
 set_case_analysis 1 [get_ports scan_en]
 
 source flow/constraints/common.sdc
@@ -42,8 +43,14 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 550 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# Asynchronous resets go only to two-flop synchronizers.
+# The forwarded clock is also an output, with no budget of its own.
+set_output_delay -clock clk_core 0 [get_ports tx_clk]
+
+# Asynchronous resets go only to two-flop synchronizers. The zero input delay gives the
+# synchronizers' first stages a start point.
 set reset_ports [get_ports {core_rst_n rx_rst_n}]
+set_input_delay -clock clk_core 0 [get_ports core_rst_n]
+set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

@@ -14,7 +14,7 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
     if {[llength $masters] > 0} {
         set_timing_derate -cell_delay -early 0.90 $masters
         set_timing_derate -cell_delay -late 1.10 $masters
-        set_timing_derate -cell_check -early 0.90 $masters
+        set_timing_derate -cell_check -early 1.10 $masters
         set_timing_derate -cell_check -late 1.10 $masters
     }
 }

@@ -12,6 +12,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
     create_generated_clock -name tx_clk$channel -source [get_ports clk_core] -divide_by 1 [get_ports "tx_clk\[$channel\]"]
 }
 
+# Functional mode holds the scan enable low.
 set_case_analysis 0 [get_ports scan_en]
 
 source flow/constraints/common.sdc
@@ -59,6 +60,10 @@ set_input_delay {*}$cfg_outside -min 0 $ring_inputs
 set_output_delay {*}$cfg_outside -max 5000 $ring_outputs
 set_output_delay {*}$cfg_outside -min 0 $ring_outputs
 
+# Scan inputs reach only scan multiplexers, which case analysis turns off here.
+set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+
 # Scan outputs keep a budget in this mode. Chains 3, 7, 11 and 15 end on falling-edge transmit flops.
 for {set chain 0} {$chain < 20} {incr chain} {
     set edge {}
@@ -69,8 +74,14 @@ for {set chain 0} {$chain < 20} {incr chain} {
     set_output_delay {*}$core_outside {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# Asynchronous resets go only to two-flop synchronizers. The bound keeps their wire short.
+# The forwarded clocks are also outputs, with no budget of their own: the lanes are judged against them.
+set_output_delay -clock clk_core 0 [get_ports {tx_clk[*]}]
+
+# Asynchronous resets go only to two-flop synchronizers. The zero input delay gives the
+# synchronizers' first stages a start point, and the bound keeps their wire short.
 set reset_ports [get_ports {core_rst_n cfg_rst_n rx_rst_n[*]}]
+set_input_delay -clock clk_core 0 [get_ports {core_rst_n rx_rst_n[*]}]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
