@@ -40,9 +40,11 @@ set_input_delay {*}$core_outside -min 0 $south_inputs
 set_output_delay {*}$core_outside -max 400 $south_outputs
 set_output_delay {*}$core_outside -min 0 $south_outputs
 
-# Scan inputs reach only scan multiplexers, which case analysis turns off here.
-set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+# Scan inputs reach only the scan pins of the first flops. Chain 3 starts on a falling-edge flop.
+set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_outside -clock_fall -max 400 [get_ports {scan_in[3]}]
+set_input_delay {*}$core_outside -clock_fall -min 0 [get_ports {scan_in[3]}]
 
 # The forwarded clock is also an output, with no budget of its own: the lanes are judged against it.
 set_output_delay -clock clk_core 0 [get_ports tx_clk]

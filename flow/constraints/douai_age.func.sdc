@@ -60,16 +60,14 @@ set_input_delay {*}$cfg_outside -min 0 $ring_inputs
 set_output_delay {*}$cfg_outside -max 5000 $ring_outputs
 set_output_delay {*}$cfg_outside -min 0 $ring_outputs
 
-# Scan inputs reach only scan multiplexers, which case analysis turns off here.
-set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-
-# Scan outputs keep a budget in this mode. Chains 3, 7, 11 and 15 end on falling-edge transmit flops.
+# Scan ports keep a budget in this mode. Chains 3, 7, 11 and 15 start and end on falling-edge transmit flops.
 for {set chain 0} {$chain < 20} {incr chain} {
     set edge {}
     if {$chain < 16 && $chain % 4 == 3} {
         set edge -clock_fall
     }
+    set_input_delay {*}$core_outside {*}$edge -max 400 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$core_outside {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$core_outside {*}$edge -max 400 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$core_outside {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
 }
