@@ -123,7 +123,8 @@ handshake:
    as aborted, flushes its FIFO, and sends LINKDOWN on its credit lanes until
    the control lanes have left LINKDOWN.
 4. A receiver that is out of reset and sees no LINKDOWN on the control lanes
-   sends one GRANT. Before that it sends LINKDOWN.
+   sends one GRANT, within 16 ``clk_core`` cycles after its reset port rises
+   on a quiet link. Before that it sends LINKDOWN.
 5. When a FIFO is flushed while its forward pointer has a segment open, the
    packer sends an ABORT downstream in place of the missing flits, so the
    segment does not stay open at the next tile.

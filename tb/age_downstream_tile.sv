@@ -65,6 +65,7 @@ module age_downstream_tile
   int reset_requests = 0;
   int reset_served = 0;
   int reset_length = 0;
+  int own_head_reset = 0;
   logic [7:0] bad_code = CRD_IDLE;
 
   initial tx_credit = CRD_LINKDOWN;
@@ -101,6 +102,11 @@ module age_downstream_tile
   function automatic void request_reset(input int cycles);
     reset_length = cycles;
     reset_requests++;
+  endfunction
+
+  // Resets for the given cycles when the next own HEAD arrives
+  function automatic void reset_at_own_head(input int cycles);
+    own_head_reset = cycles;
   endfunction
 
   function automatic void release_reset();
@@ -148,6 +154,10 @@ module age_downstream_tile
         if (flit[HDR_BLOCKS_LSB +: 5] == 0 || flit[HDR_BLOCKS_LSB +: 5] > MAX_BLOCKS)
           error($sformatf("header %h with a bad block count", flit[31:0]));
         if (own) own_heads++;
+        if (own && own_head_reset > 0) begin
+          request_reset(own_head_reset);
+          own_head_reset = 0;
+        end
         open = 1;
         open_own = own;
         open_header = flit[31:0];

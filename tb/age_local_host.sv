@@ -35,6 +35,7 @@ module age_local_host (
   // Writes
   beat_t write_queue [$];
   bit write_pause = 0;
+  int write_gaps = 0;
   longint writes_accepted = 0;
   longint write_cycles [$];
   real write_times [$];
@@ -76,6 +77,8 @@ module age_local_host (
   endfunction
 
   always @(posedge clk_core) begin
+    bit held;
+    bit gap;
     cycle++;
 
     if (checks_on && core_in_reset) begin
@@ -93,7 +96,10 @@ module age_local_host (
       void'(write_queue.pop_front());
       lp_wr_valid <= 1'b0;
     end
-    if (write_queue.size() > 0 && (!write_pause || (lp_wr_valid && !lp_wr_ready))) begin
+    // A beat that waits for ready is held, other cycles are left empty at write_gaps percent
+    held = lp_wr_valid && !lp_wr_ready;
+    gap = !held && write_gaps > 0 && int'($urandom_range(99, 0)) < write_gaps;
+    if (write_queue.size() > 0 && (held || (!write_pause && !gap))) begin
       lp_wr_valid <= 1'b1;
       lp_wr_data <= write_queue[0].data;
       lp_wr_last <= write_queue[0].last;

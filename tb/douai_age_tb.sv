@@ -47,6 +47,11 @@ module douai_age_tb;
   localparam int OWN_ORIGINS = 8;
   localparam real LATENCY_LIMIT = 10.0;
 
+  // GRANT after a core reset waits for the reset and LINKDOWN synchronizers
+  // (about 10 cycles), not for a drain of the FIFO, which is flushed while
+  // core_rst_n is low.
+  localparam real GRANT_LIMIT = 16.0;
+
   // Run settings
   real period_ns = 1.0;
   real cfg_period_ns = 10.0;
@@ -306,6 +311,7 @@ module douai_age_tb;
     total += channel[1].u_upstream.errors + channel[1].u_downstream.errors;
     total += channel[2].u_upstream.errors + channel[2].u_downstream.errors;
     total += channel[3].u_upstream.errors + channel[3].u_downstream.errors;
+    if (board != null) total += board.errors;
     return total;
   endfunction
 
@@ -442,6 +448,7 @@ module douai_age_tb;
     bit latency_on [4];
     real previous_latency [4];
     bit previous_excluded [4];
+    real stall_end_ns [4];
 
     // Workload window
     real window_start_ns;
@@ -468,6 +475,7 @@ module douai_age_tb;
         latency_on[c] = 1;
         previous_latency[c] = 0.0;
         previous_excluded[c] = 0;
+        stall_end_ns[c] = 0.0;
         in_open[c] = 0;
         in_dropping[c] = 0;
         skip_forward[c] = 0;
@@ -719,10 +727,12 @@ module douai_age_tb;
       real latency;
       bit excluded;
       latency = (seen_ns - period_ns / 2.0 - capture_ns) / period_ns;
-      // Flits behind a credit stall stay delayed while the input runs at line
-      // rate, so the delay is excused until it drops under the limit. A step of
-      // one cycle is allowed for a pipeline bubble after the stall.
-      excluded = !latency_on[c] || lossy(c, capture_ns, 0) || (head && waited_for_credit(c, seen_ns))
+      // Flits captured before a HEAD that waited for credit has left are held
+      // behind it. The flits after them stay delayed while the input runs at
+      // line rate, so the delay is excused until it drops under the limit. A
+      // step of one cycle is allowed for a pipeline bubble after the stall.
+      if (head && waited_for_credit(c, seen_ns)) stall_end_ns[c] = seen_ns;
+      excluded = !latency_on[c] || lossy(c, capture_ns, 0) || capture_ns < stall_end_ns[c]
                  || (previous_excluded[c] && latency > LATENCY_LIMIT && latency < previous_latency[c] + 1.5);
       previous_latency[c] = latency;
       previous_excluded[c] = excluded;
@@ -1274,6 +1284,10 @@ module douai_age_tb;
     u_host.forget();
     for (int c = 0; c < 4; c++) mark_input(c, KIND_RESET_END);
     wait_grants(up_before, down_before, 4'hF, 1);
+    for (int c = 0; c < 4; c++) begin
+      if (up_grants[c] > up_before[c] && up_grant_ns[c] > release_ns + GRANT_LIMIT * period_ns)
+        error($sformatf("channel %0d: GRANT %.2f cycles after core_rst_n rose", c, (up_grant_ns[c] - release_ns) / period_ns));
+    end
     for (int c = 0; c < 4; c++) board.close_windows(c, up_grant_ns[c] + 0.1);
   endtask
 
@@ -1430,6 +1444,13 @@ module douai_age_tb;
       end
     end
     $display("window check: %0d words read, %0d rows wrong", words.size(), mismatches);
+  endtask
+
+  // Window check once the lagged records of the quiet link are taken
+  task automatic check_window_now();
+    cycles(LAG_CYCLES + 20);
+    board.drain_logs($realtime);
+    check_window();
   endtask
 
   task automatic check_errors_register();
@@ -1617,6 +1638,45 @@ module douai_age_tb;
     return b;
   endfunction
 
+  // Raw FP8 block for one scale: every subnormal of both signs, a normal with
+  // each exponent field from 1 to 15, a NaN and a negative zero
+  function automatic coded_block_t threshold_block(input logic [7:0] scale); /*verilator no_inline_task*/
+    coded_block_t block;
+    foreach (block.bytes[j]) block.bytes[j] = 8'h00;
+    block.bytes[0] = scale;
+    for (int i = 0; i < 7; i++) begin
+      block.bytes[1 + i] = 8'(i + 1);
+      block.bytes[8 + i] = 8'h80 | 8'(i + 1);
+    end
+    for (int e = 1; e < 16; e++) block.bytes[14 + e] = {1'(e), 4'(e), (e == 15) ? 3'd6 : 3'(3 * e)};
+    block.bytes[30] = {1'(scale), 4'd8, 3'(scale)};
+    block.bytes[31] = 8'h7F;
+    block.bytes[32] = 8'h80;
+    block.length = 33;
+    return block;
+  endfunction
+
+  // Sparse block with the given number of values at the start of each row
+  function automatic block_t row_filled_block(input int counts[4]); /*verilator no_inline_task*/
+    block_t b;
+    foreach (b[i]) b[i] = (i % 8 < counts[i / 8]) ? normal_value(20) : 16'h0000;
+    return b;
+  endfunction
+
+  // Element 0 of each half is finite, NaN or infinite, in every pairing with
+  // the other half and with the next block
+  function automatic block_t special_edge_block(input int k); /*verilator no_inline_task*/
+    block_t b;
+    bf16_t special [3];
+    b = normal_block(3);
+    special[0] = normal_value(3);
+    special[1] = {1'($urandom), 8'hFF, 7'($urandom_range(127, 1))};
+    special[2] = {1'($urandom), 8'hFF, 7'd0};
+    b[0] = special[k % 3];
+    b[16] = special[(k / 3) % 3];
+    return b;
+  endfunction
+
   // Tests
 
   // All four channels at line rate, own segments injected in the gaps
@@ -1683,6 +1743,20 @@ module douai_age_tb;
         made++;
       end
     end
+
+    // Rows of eight values from every even byte of a flit, behind a block of
+    // lead values. Eight segments in a row of each kind start at every window slot.
+    for (int lead = 0; lead < 8; lead++) begin
+      for (int round = 0; round < 8; round++) begin
+        for (int c = 0; c < 4; c++) begin
+          blocks.delete();
+          blocks.push_back(coded(row_filled_block('{lead, 0, 0, 0}), FORMAT_SPARSE, 0));
+          blocks.push_back(coded(row_filled_block('{8, round % 4, 8, (round / 2) % 3}), FORMAT_SPARSE, 0));
+          push_segment(c, FORMAT_SPARSE, 5'(round % 2), random_first(c, 384, 511, 4), blocks, 0);
+        end
+      end
+    end
+
     for (int offset = 4; offset <= 68; offset += 2) begin
       if (offset == 6) continue;
       if (!covered[offset][0]) error($sformatf("no 4-byte block at byte %0d", offset));
@@ -1808,6 +1882,23 @@ module douai_age_tb;
       rx_reset(c, 32);
     end
     cycles(500);
+
+    // A forwarded HEAD waits for downstream credit when its segment is flushed
+    traffic_all(0);
+    wait_drained(5000);
+    for (int c = 0; c < 4; c++) begin
+      hold_returns(c, 1);
+      for (int n = 0; n < 4; n++) begin
+        blocks.delete();
+        blocks.push_back(random_coded(FORMAT_FP8, 0, 1));
+        blocks.push_back(random_coded(FORMAT_FP8, 0, 1));
+        push_segment(c, FORMAT_FP8, 5'd5, random_first(c, 64, 511, 4), blocks, 0);
+      end
+      cycles(150);
+      rx_reset(c, 32);
+      hold_returns(c, 0);
+      cycles(200);
+    end
   endtask
 
   // core_rst_n alone, then the link partners reset alone
@@ -1819,7 +1910,54 @@ module douai_age_tb;
     real lowest;
     int beats;
     logic [31:0] value;
+    coded_block_t blocks [$];
+    segment_t seg;
+    int waited;
+    longint grants_before;
     power_up_random();
+
+    // Core reset with every write pointer 28 flits past its first slot, and a
+    // forwarded HEAD as the last item through each transmit queue
+    for (int c = 0; c < 4; c++) begin
+      for (int n = 0; n < 3; n++) begin
+        fitting_blocks(FORMAT_SPARSE, 30, 17, blocks);
+        push_segment(c, FORMAT_SPARSE, 5'(n), random_first(c, 64, 440, 64), blocks, 0);
+      end
+    end
+    wait_drained(3000);
+    for (int c = 0; c < 4; c++) begin
+      fitting_blocks(FORMAT_SPARSE, 30, 17, blocks);
+      build_segment(random_origin(), FORMAT_SPARSE, 5'd3, random_first(c, 64, 440, 64), blocks, seg);
+      push_flit(c, seg[0]);
+      repeat (80) push_flit(c, {CTL_IDLE, 64'd0});
+      for (int f = 1; f < SEGMENT_FLITS; f++) push_flit(c, seg[f]);
+    end
+    for (int c = 0; c < 4; c++) wait_forwarding(c);
+    core_reset(64);
+    cycles(100);
+
+    // Downstream tile resets at the HEAD of the only own segment. A chunk of
+    // one block at BASE c gives channel c alone a segment.
+    for (int c = 0; c < 4; c++) begin
+      reg_write(REG_BASE, 32'(c));
+      settle();
+      new_chunk(1, 0);
+      board.open_window(c, 0);
+      grants_before = down_grants[c];
+      `ON_CHANNEL(c, u_downstream.reset_at_own_head(12))
+      start_gather();
+      waited = 0;
+      while (down_grants[c] <= grants_before && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      if (down_grants[c] <= grants_before) error($sformatf("channel %0d: no reset at the own HEAD", c));
+      board.close_windows(c, $realtime + 2.0 * period_ns);
+      wait_gathers(3000);
+    end
+    reg_write(REG_BASE, 32'd0);
+    settle();
+
     reg_write(REG_TILE, 32'd5);
     settle();
     new_chunk(32, 0);
@@ -2357,9 +2495,7 @@ module douai_age_tb;
     cycles(600);
     traffic_all(0);
     wait_drained(3000);
-    cycles(LAG_CYCLES + 20);
-    board.drain_logs($realtime);
-    check_window();
+    check_window_now();
     reg_write(REG_XBAR, 32'hE4);
     settle();
 
@@ -2368,8 +2504,8 @@ module douai_age_tb;
     low_blocks.push_back(random_coded(FORMAT_FP8, 0, 0));
     low_blocks.push_back(random_coded(FORMAT_FP8, 0, 0));
     push_segment(2, FORMAT_FP8, 5'd2, 510, low_blocks, 0);
-    high_blocks.delete();
-    for (int k = 0; k < 3; k++) high_blocks.push_back(random_coded(FORMAT_SPARSE, 20, 0));
+    do fitting_blocks(FORMAT_SPARSE, 20, 3, high_blocks);
+    while (high_blocks.size() < 3);
     push_segment(3, FORMAT_SPARSE, 5'd0, 507, high_blocks, 0);
     wait_drained(2000);
 
@@ -2392,6 +2528,37 @@ module douai_age_tb;
     power_up_random();
     reg_write(REG_TILE, 32'd1);
     settle();
+
+    // FP8 elements at the zero and infinity edges of the scale range
+    for (c = 0; c < 4; c++) begin
+      for (int k = 0; k < 16; k++) begin
+        blocks.delete();
+        blocks.push_back(threshold_block(8'((k < 8) ? 2 * k : 224 + 2 * k)));
+        blocks.push_back(threshold_block(8'((k < 8) ? 2 * k + 1 : 225 + 2 * k)));
+        push_segment(c, FORMAT_FP8, 5'(k % 2), c + 8 * k, blocks, 0);
+      end
+    end
+
+    // Segments that trickle in, so that a block is taken before its rows arrive
+    for (c = 0; c < 4; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (k < 2) begin
+          blocks.delete();
+          blocks.push_back(random_coded(FORMAT_FP8, 0, 1));
+          blocks.push_back(random_coded(FORMAT_FP8, 0, 1));
+        end else begin
+          fitting_blocks(FORMAT_SPARSE, 60, 17, blocks);
+        end
+        build_segment(random_origin(), (k < 2) ? FORMAT_FP8 : FORMAT_SPARSE, 5'(k % 2),
+                      random_first(c, 128, 255, 4 * (blocks.size() - 1)), blocks, seg);
+        for (int f = 0; f < SEGMENT_FLITS; f++) begin
+          push_flit(c, seg[f]);
+          repeat (6) push_flit(c, {CTL_IDLE, 64'd0});
+        end
+      end
+    end
+    wait_drained(5000);
+    check_window_now();
 
     // Segments at their last hop are landed and not forwarded
     for (int i = 0; i < 4; i++) set_profile(i, 100, 40, 30, 10);
@@ -2421,6 +2588,7 @@ module douai_age_tb;
       cycles(40);
     end
     wait_drained(3000);
+    check_window_now();
 
     // Forwarded segments cut by a HEAD at its last hop, or by a CUT
     for (int k = 0; k < 16; k++) begin
@@ -2435,6 +2603,7 @@ module douai_age_tb;
       cycles(40);
     end
     wait_drained(3000);
+    check_window_now();
 
     // Aborted segments
     for (int k = 0; k < 16; k++) begin
@@ -2449,6 +2618,7 @@ module douai_age_tb;
       cycles(40);
     end
     wait_drained(3000);
+    check_window_now();
 
     // Protocol errors on channel 3, each followed by a good segment
     c = 3;
@@ -2520,6 +2690,18 @@ module douai_age_tb;
       hold_returns(1, 0);
       wait_gathers(5000);
     end
+
+    // NaN and infinity in element 0 of a half, with gaps between beats
+    reg_write(REG_FORMAT, 32'd0);
+    reg_write(REG_BASE, 32'd64);
+    settle();
+    chunk.delete();
+    for (int k = 0; k < 54; k++) chunk.push_back(special_edge_block(k));
+    u_host.write_gaps = 25;
+    load_chunk(chunk, 0);
+    u_host.write_gaps = 0;
+    start_gather();
+    wait_gathers(5000);
 
     // lp_wr_ready stays low until injection has ended on every channel
     for (int c = 0; c < 4; c++) hold_returns(c, 1);
