@@ -42,7 +42,7 @@ ci: ci-function ci-flow
 
 ci-function: fourstate
 	signoff lock
-	signoff run signoff/douai_age.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/douai_age.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 	signoff run signoff/age_channel.toml --only lock,design -j $(THREADS) --out build/signoff/ci-channel-design
 
 ci-flow: check-floorplan-age_channel scan-shift-age_channel synth-douai_age

@@ -21,3 +21,23 @@ lines.
      - DRC
      - Area (um2)
      - Record
+   * - CI of ``bde245e``
+     - ``age_channel``
+     - place
+     - +173 (registers), -88 (lanes, ideal clock)
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 3,857 (synthesis)
+     - ``placement-first.rst``
+   * - development, before ``bde245e``
+     - ``douai_age``
+     - place
+     - +15 (registers), -101 (lanes, ideal clock)
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 5,472 (synthesis)
+     - ``placement-first.rst``
