@@ -507,6 +507,15 @@ the top. The SRAMs are taken at 3 mW (256x64) and 5 mW (256x128).
 Sizes
 -----
 
+The first synthesis, with ``D`` at 24, gives the counts below (CI run of
+commit ``bde245e``, ASAP7 cells before scan). Both levels are over the plan.
+The FIFO is 1,728 slot flops with two 24-to-1 read multiplexers of 72 bits,
+which the plan's 150 cells a slot did not cover. The unpacker keeps an
+eight-flit byte window so that dense sparse blocks land at line rate. The
+chunk loader holds five 256-bit pipeline stages and four word buffers per
+store. These figures are reported as they are, and no function was cut or
+padded to meet them.
+
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
@@ -515,50 +524,46 @@ Sizes
      - Level
      - Planned cells
      - Synthesized
-   * - Receiver and FIFO (72 bits x 24)
+   * - Receiver and FIFO (72 bits x 24), capture
      - ``age_channel``
      - 5,500
-     - see runs
-   * - Unpacker
+     - 10,995
+   * - Unpacker, dequantizer and sparse expander
+     - ``age_channel``
+     - 13,000
+     - 14,814
+   * - Credit accounting, forward path and packer
      - ``age_channel``
      - 6,000
-     - see runs
-   * - Dequantizer and sparse expander
-     - ``age_channel``
-     - 7,000
-     - see runs
-   * - Credit accounting
-     - ``age_channel``
-     - 1,500
-     - see runs
-   * - Forward path and packer
-     - ``age_channel``
-     - 4,500
-     - see runs
+     - 4,253
    * - Reset synchronizers, status
      - ``age_channel``
      - 1,500
-     - see runs
-   * - Encoder
+     - 41
+   * - Partition total
+     - ``age_channel``
+     - 26,000
+     - 30,103
+   * - Chunk loader (encoder and store writers)
      - ``douai_age``
-     - 6,000
-     - see runs
-   * - Store writers
-     - ``douai_age``
-     - 2,000
-     - see runs
+     - 8,000
+     - 30,408
    * - Crossbar and bank control
      - ``douai_age``
      - 3,500
-     - see runs
+     - 7,859
    * - Local port
      - ``douai_age``
      - 1,000
-     - see runs
-   * - Ring node, mirror, handshakes
+     - 5,851
+   * - Ring node, configuration and status
      - ``douai_age``
      - 1,500
-     - see runs
+     - 1,385
+   * - Top total, own logic
+     - ``douai_age``
+     - 14,000
+     - 45,503
 
 Verification
 ------------
