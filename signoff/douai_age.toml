@@ -45,6 +45,11 @@ modes = ["func", "shift"]
 output_ns = [0.0, 0.0]
 
 [[timing.port]]
+name = "rx_lanes*"
+modes = ["shift"]
+input_ns = [0.25, 0.75]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]

@@ -17,6 +17,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 source flow/constraints/common.sdc
 
+# No credit code uses bits 5 to 3, so each partition ties them low and its timing view has no arc to them.
+for {set channel 0} {$channel < 4} {incr channel} {
+    for {set bit 3} {$bit <= 5} {incr bit} {
+        set_case_analysis 0 [get_ports "rx_credit\[[expr {8 * $channel + $bit}]\]"]
+    }
+}
+
 # Ring lanes per channel: receive centre-aligned on rx_clk at the pin, transmit on the falling edge of tx_clk.
 # Multicycle 0 and -1 compare each transmit lane with the same falling edge, so the window is the lane skew.
 for {set channel 0} {$channel < 4} {incr channel} {
@@ -60,16 +67,20 @@ set_input_delay {*}$cfg_outside -min 0 $ring_inputs
 set_output_delay {*}$cfg_outside -max 5000 $ring_outputs
 set_output_delay {*}$cfg_outside -min 0 $ring_outputs
 
-# Scan ports keep a budget in this mode. Chains 3, 7, 11 and 15 start and end on falling-edge transmit flops.
+# Scan ports keep a budget in this mode, each on its chain's clock.
+# Chains 3, 7, 11 and 15 start and end on falling-edge transmit flops.
 for {set chain 0} {$chain < 20} {incr chain} {
     set edge {}
-    if {$chain < 16 && $chain % 4 == 3} {
+    set outside $core_outside
+    if {$chain == 19} {
+        set outside $cfg_outside
+    } elseif {$chain < 16 && $chain % 4 == 3} {
         set edge -clock_fall
     }
-    set_input_delay {*}$core_outside {*}$edge -max 400 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$core_outside {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$core_outside {*}$edge -max 400 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$core_outside {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$outside {*}$edge -max 400 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside {*}$edge -max 400 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # The forwarded clocks are also outputs, with no budget of their own: the lanes are judged against them.
