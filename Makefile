@@ -50,3 +50,8 @@ ci-flow: check-floorplan-age_channel scan-shift-age_channel synth-douai_age
 	signoff run signoff/douai_age.toml --early build/douai_age/1_synth.v -j $(THREADS) --out build/signoff/ci-early-top
 
 include flow/flow.mk
+include flow/backend.mk
+
+# Every level to GDS, the sign-off command on each, and our own checks
+.PHONY: signoff
+signoff: signoff-douai_age fourstate scan-shift-age_channel scan-shift-douai_age

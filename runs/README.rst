@@ -41,3 +41,23 @@ lines.
      - n/a
      - 5,472 (synthesis)
      - ``placement-first.rst``
+   * - tree, partition
+     - ``age_channel``
+     - CTS
+     - -316 (``scan_in[3]``, since fixed), +91 otherwise; lanes -15.9
+     - -1,080
+     - -12.1 (SS), +0.3 (FF)
+     - none at 0.10 (766 at 0.25)
+     - 2 markers after a detailed route whose database was lost
+     - n/a
+     - ``age_channel-first-route.rst``
+   * - tree, top
+     - ``douai_age``
+     - CTS, trial global route
+     - -88.5 (``scan_in[19]``, since fixed), +5.8 otherwise
+     - -6,157
+     - -134.5 (lanes)
+     - 44,141
+     - not routed
+     - n/a
+     - ``douai_age-first-tree.rst``

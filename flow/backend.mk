@@ -1,0 +1,86 @@
+# Physical flow from placement to GDS, partition views and sign-off
+
+ROUTE_THREADS ?= 8
+SIGNOFF_THREADS ?= 8
+BACKEND_PYTHON ?= $(or $(PYTHON_EXE),python3)
+BACKEND_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
+PARTITION_VIEWS := $(FLOW_BUILD)/$(FLOW_PARTITION)/views
+PARTITION_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/$(FLOW_PARTITION)_$(corner).lib)
+
+# Timing of one stage in each mode, one corner a session
+define backend_reports
+	@for mode in func shift; do \
+	  for corner in $(BACKEND_CORNERS); do \
+	    echo "$(1): $(2) timing $$mode $$corner"; \
+	    env $(call flow_env,$(1)) STAGE=$(2) MODE=$$mode CORNERS=$$corner \
+	      openroad -no_init -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/timing.tcl \
+	      > $(FLOW_BUILD)/$(1)/logs/$(2)_$${mode}_$${corner}.log 2>&1 \
+	      || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/$(2)_$${mode}_$${corner}.log; exit 1; }; \
+	  done; \
+	done
+endef
+
+define backend_level
+
+$(1)_timing_inputs := $(call flow_sdc,$(1),func) $(call flow_sdc,$(1),shift) flow/constraints/common.sdc \
+  $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/timing.tcl \
+  $(if $(filter $(FLOW_TOP),$(1)),$(PARTITION_LIBS))
+$(1)_cts_inputs := $(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $$($(1)_timing_inputs)
+$(1)_route_inputs := $(FLOW_BUILD)/$(1)/4_cts.odb $(FLOW_SCRIPTS)/route.tcl $$($(1)_timing_inputs)
+$(1)_finish_inputs := $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_SCRIPTS)/finish.py \
+  $(if $(filter $(FLOW_TOP),$(1)),$(FLOW_BUILD)/$(FLOW_PARTITION)/6_final.gds)
+
+$(FLOW_BUILD)/$(1)/cts.stamp: $$($(1)_cts_inputs) flow-force
+	$$(flow_stamp)
+$(FLOW_BUILD)/$(1)/route.stamp: $$($(1)_route_inputs) flow-force
+	$$(flow_stamp)
+$(FLOW_BUILD)/$(1)/finish.stamp: $$($(1)_finish_inputs) flow-force
+	$$(flow_stamp)
+
+$(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
+	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/cts.tcl,,4_cts)
+	$$(call backend_reports,$(1),4_cts)
+
+$(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/route.stamp
+	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/route.tcl,ROUTE_THREADS=$(ROUTE_THREADS),5_route)
+	$$(call backend_reports,$(1),6_final)
+$(FLOW_BUILD)/$(1)/6_final.def: $(FLOW_BUILD)/$(1)/6_final.odb
+
+# GDS with the cells kept as instances, and the layout picture
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/finish.stamp
+	@echo "$(1): GDS"
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	  $(BACKEND_PYTHON) $(FLOW_SCRIPTS)/finish.py > $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/6_gds.log; rm -f $$@; exit 1; }; \
+	echo "elapsed $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/6_gds.log
+
+.PHONY: cts-$(1) route-$(1) finish-$(1) signoff-$(1)
+cts-$(1): $(FLOW_BUILD)/$(1)/4_cts.odb
+route-$(1): $(FLOW_BUILD)/$(1)/6_final.odb
+finish-$(1): $(FLOW_BUILD)/$(1)/6_final.gds
+
+signoff-$(1): $(FLOW_BUILD)/$(1)/6_final.gds $(if $(filter $(FLOW_TOP),$(1)),$(PARTITION_LIBS) signoff-$(FLOW_PARTITION))
+	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(FLOW_BUILD)/signoff/$(1)
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call backend_level,$(level))))
+
+# Views of the routed partition for the top: abstract and one Liberty a corner,
+# each corner in a session of its own
+$(FLOW_BUILD)/$(FLOW_PARTITION)/views.stamp: $(FLOW_BUILD)/$(FLOW_PARTITION)/6_final.odb \
+  $(call flow_sdc,$(FLOW_PARTITION),func) flow/constraints/common.sdc \
+  $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/views.tcl flow-force
+	$(flow_stamp)
+
+$(PARTITION_VIEWS)/$(FLOW_PARTITION).lef: $(FLOW_BUILD)/$(FLOW_PARTITION)/views.stamp
+	@mkdir -p $(@D)
+	$(call flow_openroad,$(FLOW_PARTITION),$(FLOW_SCRIPTS)/views.tcl,CORNERS=slow,views_slow)
+	$(call flow_openroad,$(FLOW_PARTITION),$(FLOW_SCRIPTS)/views.tcl,CORNERS=typical,views_typical)
+	$(call flow_openroad,$(FLOW_PARTITION),$(FLOW_SCRIPTS)/views.tcl,CORNERS=fast,views_fast)
+$(PARTITION_LIBS): $(PARTITION_VIEWS)/$(FLOW_PARTITION).lef
+
+.PHONY: views-$(FLOW_PARTITION)
+views-$(FLOW_PARTITION): $(PARTITION_VIEWS)/$(FLOW_PARTITION).lef $(PARTITION_LIBS)
