@@ -61,3 +61,13 @@ lines.
      - not routed
      - n/a
      - ``douai_age-first-tree.rst``
+   * - CI of ``a0fc539``
+     - ``age_channel``
+     - place
+     - +134 (registers), +117 (inputs), -87 (lanes, ideal clock)
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 3,857 (synthesis)
+     - ``placement-first.rst``
