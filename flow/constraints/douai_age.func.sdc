@@ -73,18 +73,27 @@ set_input_delay {*}$cfg_outside -min 0 $ring_inputs
 set_output_delay {*}$cfg_outside -max 5000 $ring_outputs
 set_output_delay {*}$cfg_outside -min 0 $ring_outputs
 
-# Scan ports keep a budget in this mode, each on its chain's clock.
+# Scan ports keep a budget in this mode, so that no port is left unconstrained.
+# Chains 2, 6, 10 and 14 start on each channel's rx_clk, and their inputs count
+# from it as in shift mode: counted from clk_core's mean arrival, they ran into
+# the shift mode's hold buffers for a chain head about 200 ps down the partition's
+# rx_clk tree (-54 ps). The outputs count from clk_core's mean arrival (cfg_clk's
+# for chain 19), since the top sees none of the partition's rx_clk insertion.
 # Chains 3, 7, 11 and 15 start and end on falling-edge transmit flops.
 for {set chain 0} {$chain < 20} {incr chain} {
     set edge {}
     set outside $core_outside
+    set chain_clock $core_outside
     if {$chain == 19} {
         set outside $cfg_outside
+        set chain_clock $cfg_outside
+    } elseif {$chain < 16 && $chain % 4 == 2} {
+        set chain_clock [at_mean_arrival rx_clk[expr {$chain / 4}]]
     } elseif {$chain < 16 && $chain % 4 == 3} {
         set edge -clock_fall
     }
-    set_input_delay {*}$outside {*}$edge -max 400 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_clock {*}$edge -max 400 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_clock {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside {*}$edge -max 400 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
 }

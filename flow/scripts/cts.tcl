@@ -219,7 +219,11 @@ foreach net [$block getNets] {
     dict lappend balance_leaves [clock_root $net] $net
   }
 }
-proc balance_leaves {leaves targets prefix} {
+# At the top, a delay buffer between a leaf and its flops drove up to 35 um of leaf
+# wire with a quarter of the leaf buffer's strength (89 ps of clock slew at TT), so
+# there a leaf that drives only flops gets its delay buffers ahead of it instead,
+# and keeps driving its flops itself.
+proc balance_leaves {leaves targets prefix {ahead_of_leaf 0}} {
   global block delay_master
   set delay_buffers 0
   for {set pass 0} {$pass < 8} {incr pass} {
@@ -234,14 +238,25 @@ proc balance_leaves {leaves targets prefix} {
         set pins [register_pins $net]
         if {[mean_arrival $pins] < $target - 15.0} {
           set buffer [odb::dbInst_create $block $delay_master ${prefix}_${pass}_$delay_buffers]
-          lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+          set leaf [[$net getFirstOutput] getInst]
+          lassign [$leaf getLocation] driver_x driver_y
           place_near $buffer $driver_x $driver_y
-          [$buffer findITerm A] connect $net
-          set net [new_net [$buffer getName]_out]
-          [$buffer findITerm Y] connect $net
-          foreach pin $pins {
-            $pin disconnect
-            $pin connect $net
+          if {$ahead_of_leaf && [llength $pins] == [llength [$net getITerms]] - 1} {
+            set leaf_input [$leaf findITerm A]
+            set feed [$leaf_input getNet]
+            $leaf_input disconnect
+            [$buffer findITerm A] connect $feed
+            set between [new_net [$buffer getName]_out]
+            [$buffer findITerm Y] connect $between
+            $leaf_input connect $between
+          } else {
+            [$buffer findITerm A] connect $net
+            set net [new_net [$buffer getName]_out]
+            [$buffer findITerm Y] connect $net
+            foreach pin $pins {
+              $pin disconnect
+              $pin connect $net
+            }
           }
           incr added
           incr delay_buffers
@@ -265,7 +280,7 @@ set targets [dict create]
 dict for {root nets} $balance_leaves {
   dict set targets $root [tcl::mathfunc::max {*}[lmap net $nets {mean_arrival [register_pins $net]}]]
 }
-set balance_leaves [balance_leaves $balance_leaves $targets clock_delay]
+set balance_leaves [balance_leaves $balance_leaves $targets clock_delay [expr {$level ne $partition}]]
 
 if {$level eq $partition} {
   # Every lane's port buffer is the cell of tx_clk's, so lane and clock leave alike

@@ -124,7 +124,7 @@ foreach pin $macro_clocks {
   }
 }
 if {$partition_latest > $flop_mean + 15.0} {
-  set balance_leaves [balance_leaves $balance_leaves [dict create clk_core $partition_latest] clock_raise]
+  set balance_leaves [balance_leaves $balance_leaves [dict create clk_core $partition_latest] clock_raise 1]
   estimate_parasitics -placement
   set flop_mean [flops_mean_arrival]
   utl::info FLW 51 [format "top leaves brought up to the latest partition at %.1f ps, flops' mean now %.1f ps" \
@@ -171,17 +171,22 @@ foreach pin $macro_clocks {
 }
 global_connect
 
-# Each channel's lanes and forwarded clock run from the strip's east pins straight
-# to the die's pins, their port buffers taken out in placement, and the repairs
-# below leave those nets alone
+# Each channel's lanes and forwarded clock run from the strip's east pins through
+# their port buffers, set in placement, to the die's pins, and the repairs below
+# leave those buffers and nets alone
 foreach bterm [$block getBTerms] {
   if {![string match tx_lanes* [$bterm getName]] && ![string match tx_clk* [$bterm getName]]} {
     continue
   }
   set net [$bterm getNet]
-  set driver [[$net getFirstOutput] getInst]
-  if {[[$driver getMaster] getName] ne $partition} {
-    utl::error FLW 57 "ring output [$bterm getName] is driven by [$driver getName], not by a strip"
+  set buffer [[$net getFirstOutput] getInst]
+  set strip_net [[$buffer findITerm A] getNet]
+  set driver [[$strip_net getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] ne $partition || [llength [$net getITerms]] != 1
+      || [llength [$strip_net getITerms]] != 2} {
+    utl::error FLW 57 "ring output [$bterm getName] is not one port buffer fed by a strip"
   }
+  $buffer setDoNotTouch 1
   $net setDoNotTouch 1
+  $strip_net setDoNotTouch 1
 }

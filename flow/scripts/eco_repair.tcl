@@ -37,9 +37,99 @@ foreach inst [$block getInsts] {
 # re-route). The top's ECO keeps the global routes of the nets it leaves alone and
 # routes only the nets it changes, incrementally; the detailed route then follows
 # those guides.
+#
+# Nets that a repair makes or changes have no extracted wires. Without an estimate
+# the resizer takes them as wire load models with no wire, and a buffer of the
+# third route's ECO drove 78 um to the next one (446 ps of slew at SS). At the top
+# they are estimated from their placement, with a margin on slew for the route's
+# detours, and the other nets keep their extracted parasitics, read again after
+# the estimate. (Estimates from the incremental global routes stopped the resizer
+# with RSZ-0074 on a net that it had changed.)
+set design_margins {}
+set setup_options {}
 if {$level ne $partition} {
   source [file dirname [info script]]/routing_setup.tcl
   global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  set design_margins {-slew_margin 25 -cap_margin 10}
+  # A buffer removed by setup repair joins two nets, which the incremental global
+  # route did not follow (GRT-0703 on a test of the third route's database).
+  set setup_options {-skip_buffer_removal}
+}
+
+# On the third route's extracted wires, repair_design left a BUFx2 behind 46 um
+# and six loads at 350 ps of slew (SS), although its own margin asked for 240. The
+# drivers of the pins still over the limit are sized up here, within their cell's
+# family and threshold voltage, by the ratio of their slew to the target.
+proc drive_strength {name} {
+  if {![regexp {x(p?)(\d+)} $name -> fraction digits]} {
+    return 0
+  }
+  expr {$fraction eq "p" ? double("0.$digits") : double($digits)}
+}
+proc upsize_slew_drivers {target_share} {
+  global block
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name limit slew]} {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] isBlock] || [[$driver getInst] isDoNotTouch]} {
+        continue
+      }
+      set ratio [expr {$slew / ($limit * $target_share)}]
+      set inst [$driver getInst]
+      if {![dict exists $drivers $inst] || [dict get $drivers $inst] < $ratio} {
+        dict set drivers $inst $ratio
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    set changed 0
+    dict for {inst ratio} $drivers {
+      set master [$inst getMaster]
+      set name [$master getName]
+      regexp {^([A-Za-z0-9]+?)x} $name -> family
+      set needed [expr {[drive_strength $name] * $ratio}]
+      set best ""
+      foreach candidate [[$master getLib] getMasters] {
+        set candidate_name [$candidate getName]
+        if {![regexp "^${family}x\[p0-9\]+f?_" $candidate_name] || [drive_strength $candidate_name] <= [drive_strength $name]} {
+          continue
+        }
+        if {$best eq ""
+            || ([drive_strength $candidate_name] >= $needed && ([drive_strength [$best getName]] < $needed || [drive_strength $candidate_name] < [drive_strength [$best getName]]))
+            || ([drive_strength [$best getName]] < $needed && [drive_strength $candidate_name] > [drive_strength [$best getName]])} {
+          set best $candidate
+        }
+      }
+      if {$best ne ""} {
+        $inst swapMaster $best
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+    incr resized $changed
+  }
+  utl::info FLW 61 "$resized drivers sized up for slew"
 }
 
 # Functional mode: slew, setup and hold, with scan_en's case analysis lifted for
@@ -51,9 +141,12 @@ if {$level ne $partition} {
 if {$mode eq "func"} {
   set_false_path -to [get_ports {tx_lanes[*]}]
   unset_case_analysis [get_ports scan_en]
-  repair_design -verbose
+  repair_design -verbose {*}$design_margins
+  if {$level ne $partition} {
+    upsize_slew_drivers 0.75
+  }
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin 0 -verbose {*}$setup_options
 }
 # The partition's 3 ps of hold margin held through its full re-route. The top's
 # detailed route on kept guides reads up to 7 ps from the estimate, and the full

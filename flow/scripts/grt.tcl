@@ -45,8 +45,12 @@ proc route_repairs {report} {
 
 # Slew and capacitance first. scan_en's case analysis is lifted for it, because
 # every flop's SE hangs on it and the resizer passes over nets held by case analysis.
+# At the top, the write data and read data cross the bank band on nets of 80 to
+# 100 um, which came out of the route up to 446 ps at SS after repair here had
+# left them under 320 ps on its own estimates; the top repairs to 25% under the limit.
+set design_margins [expr {$level eq $partition ? {} : {-slew_margin 25 -cap_margin 10}}]
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
+repair_design -verbose {*}$design_margins
 set_case_analysis 0 [get_ports scan_en]
 if {$level eq $partition} {
   route_repairs $build_dir/$level/5_1_grt_congestion_design.rpt

@@ -10,36 +10,116 @@ set block [ord::get_db_block]
 # Port buffers, then timing-driven placement
 buffer_ports -inputs -outputs
 
-# The ring's outputs at the top go straight from the strips' east pins to the die
-# edge, 4 um away: a port buffer there sat up to 9 um off the lane's line and cost the
-# lanes 47 ps at the top's pins. Their buffers are taken out again, and their nets kept
-# out of every later repair, which would buffer tx_clk again.
+# The ring's outputs at the top leave the strips' east pins for the die edge, 4 um
+# away. Left to the placer, their port buffers sat up to 9 um off the lanes' line
+# and cost the lanes 47 ps at the top's pins. Each lane and forwarded clock gets
+# the same buffer, set beside its strip's pins before placement: the rows of the
+# east gap nearest the pins, a few buffers to a row, so that every lane and its
+# tx_clk see the same cell, load and wire. The buffers stay FIRM and their nets
+# are kept out of every later repair, which would buffer tx_clk again.
 if {$level eq $top} {
   set ring_outputs [lmap bterm [$block getBTerms] {
     expr {[regexp {^tx_(lanes|clk)\[} [$bterm getName]] ? $bterm : [continue]}
   }]
-  set port_buffers {}
+  set ring_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set per_row 4
+  set strips [dict create]
   foreach bterm $ring_outputs {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend port_buffers [[$iterm getInst] getName]
+    set port_net [$bterm getNet]
+    set buffer [[$port_net getFirstOutput] getInst]
+    set strip_pin [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {![string match BUF* [[$buffer getMaster] getName]] || $strip_pin eq "NULL"
+        || [[[$strip_pin getInst] getMaster] getName] ne $partition} {
+      utl::error FLW 54 "ring output [$bterm getName] has no port buffer fed by a strip"
+    }
+    $buffer swapMaster $ring_master
+    lassign [$strip_pin getAvgXY] found pin_x pin_y
+    dict lappend strips [[$strip_pin getInst] getName] [list $pin_y $buffer]
+  }
+
+  # Free stretch of a row between the strip's east edge and the row's end cap
+  set fixed_boxes {}
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} {
+      lappend fixed_boxes [$inst getBBox]
+    }
+  }
+  proc gap_span {row strip_east fixed_boxes} {
+    set box [$row getBBox]
+    set low [expr {max([$box xMin], $strip_east)}]
+    set high [$box xMax]
+    foreach inst_box $fixed_boxes {
+      if {[$inst_box yMin] >= [$box yMax] || [$inst_box yMax] <= [$box yMin]
+          || [$inst_box xMax] <= $low || [$inst_box xMin] >= $high} {
+        continue
+      }
+      if {[$inst_box xMin] - $low < $high - [$inst_box xMax]} {
+        set low [$inst_box xMax]
+      } else {
+        set high [$inst_box xMin]
+      }
+    }
+    list $low $high
+  }
+
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set buffer_width [$ring_master getWidth]
+  set worst_offset 0
+  dict for {strip_name pins} $strips {
+    set strip_box [[$block findInst $strip_name] getBBox]
+    set strip_east [$strip_box xMax]
+    set pins [lsort -real -index 0 $pins]
+    set pin_ys [lmap pin $pins {lindex $pin 0}]
+    set middle [expr {([lindex $pin_ys 0] + [lindex $pin_ys end]) / 2.0}]
+    set needed [expr {([llength $pins] + $per_row - 1) / $per_row}]
+
+    # Rows of the gap beside the strip, nearest the pins' middle first, then in y order
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMax] <= $strip_east || [$box yMin] < [$strip_box yMin] || [$box yMax] > [$strip_box yMax]} {
+        continue
+      }
+      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $middle)}] $row]
+    }
+    set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$needed - 1}]]
+    if {[llength $rows] < $needed} {
+      utl::error FLW 59 "$strip_name: [llength $rows] rows in the east gap for $needed rows of ring buffers"
+    }
+    set rows [lsort -integer -index 0 [lmap entry $rows {
+      list [[[lindex $entry 1] getBBox] yMin] [lindex $entry 1]
+    }]]
+
+    set index 0
+    foreach entry $rows {
+      set row [lindex $entry 1]
+      lassign [gap_span $row $strip_east $fixed_boxes] low high
+      set low [expr {(($low + $site_width - 1) / $site_width) * $site_width}]
+      set step [expr {(($high - $low) / $per_row / $site_width) * $site_width}]
+      if {$step < $buffer_width} {
+        utl::error FLW 60 "[$row getName]: [expr {$high - $low}] nm free for $per_row ring buffers"
+      }
+      set row_y [[$row getBBox] yMin]
+      for {set column 0} {$column < $per_row && $index < [llength $pins]} {incr column; incr index} {
+        lassign [lindex $pins $index] pin_y buffer
+        $buffer setOrient [$row getOrient]
+        $buffer setLocation [expr {$low + $column * $step}] $row_y
+        $buffer setPlacementStatus FIRM
+        set offset [expr {abs($row_y + [[$row getSite] getHeight] / 2.0 - $pin_y) / 1000.0}]
+        set worst_offset [expr {max($worst_offset, $offset)}]
       }
     }
   }
-  if {[llength $port_buffers] != [llength $ring_outputs]} {
-    utl::error FLW 54 "[llength $port_buffers] port buffers found on [llength $ring_outputs] ring outputs"
-  }
-  remove_buffers {*}$port_buffers
+  global_connect
   foreach bterm $ring_outputs {
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] ne $partition} {
-        utl::error FLW 55 "ring output [$bterm getName] still drives [$iterm getName]"
-      }
-    }
-    $net setDoNotTouch 1
+    set port_net [$bterm getNet]
+    set buffer [[$port_net getFirstOutput] getInst]
+    $buffer setDoNotTouch 1
+    $port_net setDoNotTouch 1
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
   }
-  utl::info FLW 53 "[llength $port_buffers] ring output port buffers removed, their nets kept from repair"
+  utl::info FLW 53 [format "%d ring output port buffers beside their strips' pins, up to %.2f um off in y" \
+    [llength $ring_outputs] $worst_offset]
 }
 
 set density [expr {min(0.95, [gpl::get_global_placement_uniform_density] + 0.1)}]
