@@ -1921,10 +1921,12 @@ module douai_age_tb;
     if (board.latency_worst <= LATENCY_LIMIT) error("backpressure: no flit was held past the latency limit");
   endtask
 
-  // rx_rst_n of each channel alone, while it forwards
+  // rx_rst_n of each channel alone, while it forwards and while it injects
   task automatic test_rxreset();
     coded_block_t blocks [$];
     segment_t seg;
+    longint tails_before;
+    longint sent;
     power_up_random();
     reg_write(REG_TILE, 32'd4);
     settle();
@@ -1971,6 +1973,27 @@ module douai_age_tb;
       rx_reset(c, 32);
       hold_returns(c, 0);
       cycles(200);
+    end
+
+    // Own segments go out while rx_rst_n is held low, for many times as long
+    // as a gather of two segments a channel takes
+    wait_gathers(5000);
+    for (int c = 0; c < 4; c++) begin
+      new_chunk(16, 0);
+      tails_before = down_own_tails[c];
+      fork
+        rx_reset(c, 600);
+        begin
+          cycles(40);
+          start_gather();
+          while (down_own_tails[c] - tails_before < board.store_segments[c].size() && !rx_rst_n[c]) cycles(1);
+          sent = down_own_tails[c] - tails_before;
+          if (sent < board.store_segments[c].size())
+            error($sformatf("channel %0d: %0d of %0d own segments sent while rx_rst_n was low", c, sent,
+                            board.store_segments[c].size()));
+        end
+      join
+      wait_gathers(3000);
     end
   endtask
 
