@@ -224,7 +224,8 @@ own M6 supply pins are joined to these straps inside the block.
        to the memories, against the 52 mW that the requirements' 3 and 5 mW a
        macro add up to; the run's report does not break the memories' share
        down further. The signed-off partition reads 14.93 mW (run record on
-       the partition sign-off).
+       the partition sign-off), and the top's fourth route 175.1 mW (run
+       record on the top's fourth route).
      - sign-off top (``power``)
    * - Static drop inside a partition
      - 0.62% (4.4 mV), share 1.0%
@@ -384,7 +385,11 @@ hand-off run on the first top route, whose constraints took 30 ps of setup
 uncertainty on ``tx_clk``. There every transmit lane missed one side of its
 window at SS. On the top's third route, flat timing reads the lanes at the
 top pins at +4.9 ps setup and +6.0 ps hold (SS), +9.7 and +13.6 ps (FF) (run
-record on the top's third route).
+record on the top's third route). The fourth top route puts a matched BUFx4
+port buffer on every lane and on ``tx_clk``, beside the strip's pins; there
+the flow's reports read +13.7 ps setup and +8.6 ps hold at SS, +16.4 and
++16.8 ps at FF, and flat timing +2.4 ps and -1.7 ps at SS, +9.1 and +11.0 ps
+at FF (run record on the top's fourth route).
 
 Resets
 ------
@@ -608,7 +613,11 @@ Open items
 
 These are open in the databases behind the hand-off (the first top route),
 and the chip inherits them until the next release. The top has since been
-routed twice more, and the hand-off has not been rebuilt from either route.
+routed three more times, and the hand-off has not been rebuilt from any of
+those routes. The fourth top route (run record of that name) buffers the ring
+outputs and passes the receive chains' scan inputs; it misses functional
+setup at SS by 9.3 ps on two endpoints, slew on four pins, and in flat timing
+the 100 ps of ``clk_core`` skew (134.1 ps at SS) and hold at FF (-19.1 ps).
 The third top route (run record of that name, on the partition's fourth
 route) has the crossbar's read data registered beside the banks, the ring
 outputs unbuffered and the strip channels' rails on the grid; its figures

@@ -629,7 +629,15 @@ at the west end were clocked up to 110 ps after the flops. Even fed near the
 root, the partitions' registers come about 45 ps after the top's flops, since
 their own tree is deeper, so the top's leaves are brought up to the latest
 partition with delay buffers, and the memories and earlier partitions follow
-with delay buffers ahead of their pins.
+with delay buffers ahead of their pins. At the top, a leaf that drives only
+flops takes its delay buffers ahead of the leaf buffer, which keeps driving
+its flops: a BUFx4 between a leaf and its flops drove up to 35 um of leaf wire
+and gave 89 ps of clock slew at TT on the third route.
+
+The ring outputs leave each strip's east pins through the top's port buffers,
+one BUFx4 for every lane and one for ``tx_clk``, set before placement in the
+rows of the east gap nearest the pins, four to a row. Each buffer lies within
+1.6 um in y of its pin, so lanes and clock see the same cell, load and wire.
 
 The partition's view gives ``tx_clk`` as a positive-unate arc from
 ``clk_core``. The timing model writes two edge arcs for a clock that leaves

@@ -201,10 +201,11 @@ hand-off and the integration notes.
        netlists, parasitics and constraints, the lane report and the
        manifest; the integration notes
 
-The state of the last routed top, which is not signed off: the top's third
-route (run record of that name), on the partition's fourth route. The
-hand-off views were not rebuilt from it; they and the integration notes still
-rest on the first top route.
+The state of the last routed top, which is not signed off: the top's fourth
+route (run record of that name), on the partition's fourth route, built by
+``make finish-douai_age`` in the main build. The hand-off views were not
+rebuilt from it; they and most of the integration notes still rest on the
+first top route.
 
 .. list-table::
    :header-rows: 1
@@ -214,33 +215,35 @@ rest on the first top route.
      - Result
      - Run
    * - Sign-off verdict
-     - SIGNOFF FAIL: failed slack and electrical, and routing, ir, drc and
-       record only on their stale open-item rows (since removed); open size
-       and clocks; 22 checks passed
-     - ``signoff run signoff/douai_age.toml -D build=... -j 10 --record`` on
-       that database, recorded in ``runs/signoff.csv``
+     - SIGNOFF FAIL: failed ir; open size, slack and electrical; 25 checks
+       passed
+     - ``signoff run signoff/douai_age.toml -j 8 --record`` on that
+       database, recorded in ``runs/signoff.csv``
    * - Testbench, gate level, coverage, mutants, equivalence, crossings, LVS
      - pass
      - same
    * - Setup, functional mode
-     - -54.4 ps at SS on the receive chains' scan inputs, -18.9 ps at a
-       bank's write data, -9.2 ps at the crossbar's read data; the lanes at
-       the top pins pass
+     - -9.3 ps at SS on two endpoints (the crossbar's read data and a store
+       writer's slot); the lanes at the top pins pass (+13.7 ps setup at SS)
      - same (slack)
    * - Hold
-     - met, +4.0 ps at FF
+     - met, +3.2 ps at FF
      - same (slack)
-   * - Ring output port buffers
-     - none on the 292 ring outputs
+   * - Slew, port buffers
+     - 4 pins over 320 ps at SS on bank 0's write data; every port buffered
      - same (electrical)
+   * - Clock-pin slew at TT
+     - met
+     - same (clocks)
    * - ``clk_core`` skew across the hierarchy
-     - 96.6 ps at SS, 93.4 ps at FF, against 100 ps
+     - 134.1 ps at SS, 127.6 ps at FF, against 100 ps
      - ``scripts/flat_timing.sh douai_age``
    * - Static IR drop
-     - 1.56% on ``VDD``, 0.68% on ``VSS``, against 2%
+     - 2.64% on ``VDD`` on one rail above banks 5 and 6, 0.68% on ``VSS``,
+       against 2%
      - sign-off (ir)
    * - DRC, LVS, routing
-     - no DRC marker in the windows the deck ran, no short, no wire on M8
+     - no DRC marker in the windows the deck ran, no short, no wire above M7
      - sign-off (drc, lvs, routing)
    * - Size
      - 50,372 cells of the top's own logic, at most 42,000

@@ -201,3 +201,13 @@ lines.
      - 0 (router and sign-off)
      - 8,201.8
      - ``douai_age-route3.rst``
+   * - top fourth route: ring port buffers beside the strips' pins, receive scan inputs on rx_clk, slew margin and driver sizing in repair
+     - ``douai_age``
+     - GDS, sign-off (SIGNOFF FAIL)
+     - -9.3 (crossbar read data, func); lanes at the top pins +13.7
+     - -13.2
+     - +8.6 (SS), +3.2 (FF); shift +22.8 (SS), +3.2 (FF)
+     - 556 (first global route)
+     - 0 (router and sign-off)
+     - 8,499.1
+     - ``douai_age-route4.rst``
