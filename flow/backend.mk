@@ -27,12 +27,13 @@ $(1)_timing_inputs := $(call flow_sdc,$(1),func) $(call flow_sdc,$(1),shift) flo
   $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/timing.tcl \
   $(if $(filter $(FLOW_TOP),$(1)),$(PARTITION_LIBS))
 $(1)_cts_inputs := $(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $$($(1)_timing_inputs) \
-  $(if $(filter $(FLOW_TOP),$(1)),$(FLOW_SCRIPTS)/cts_top.tcl)
+  $(if $(filter $(FLOW_TOP),$(1)),$(FLOW_SCRIPTS)/cts_top.tcl $(FLOW_SCRIPTS)/partition_clock.tcl)
 $(1)_grt_inputs := $(FLOW_BUILD)/$(1)/4_cts.odb $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/routing_setup.tcl $$($(1)_timing_inputs)
 $(1)_route_inputs := $(FLOW_BUILD)/$(1)/5_1_grt.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/routing_setup.tcl \
   $(FLOW_SCRIPTS)/libraries.tcl
 $(1)_eco_inputs := $(FLOW_BUILD)/$(1)/5_2_route.odb $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco.tcl \
-  $(FLOW_SCRIPTS)/routing_setup.tcl $$($(1)_timing_inputs)
+  $(FLOW_SCRIPTS)/routing_setup.tcl $$($(1)_timing_inputs) \
+  $(if $(filter $(FLOW_TOP),$(1)),$(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/partition_clock.tcl)
 $(1)_finish_inputs := $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_SCRIPTS)/finish.py \
   $(if $(filter $(FLOW_TOP),$(1)),$(FLOW_BUILD)/$(FLOW_PARTITION)/6_final.gds)
 

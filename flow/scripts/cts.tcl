@@ -78,17 +78,9 @@ if {$level eq $partition} {
   # The tree builder would give the memories and partitions a macro tree of their
   # own, clocked well ahead of the flops, so their clock pins join the register
   # tree after it is built. A partition's pin is balanced with the mean of its
-  # routed tree's insertion, from its slow view.
-  set partition_view [open $build_dir/$partition/views/${partition}_slow.lib]
-  set view_text [read $partition_view]
-  close $partition_view
-  set clock_pin_start [string first {pin("clk_core")} $view_text]
-  set clock_pin_text [string range $view_text $clock_pin_start [string first {pin(} $view_text [expr {$clock_pin_start + 5}]]]
-  if {$clock_pin_start < 0
-      || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $clock_pin_text -> tree_min]
-      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $clock_pin_text -> tree_max]} {
-    utl::error FLW 46 "no clock tree insertion for clk_core in the partition's slow view"
-  }
+  # routed tree's insertion, from its slow view, derated as the top's arrivals are.
+  source [file dirname [info script]]/partition_clock.tcl
+  lassign [partition_clock_insertion $build_dir/$partition/views/${partition}_slow.lib] tree_min tree_max
   set partition_insertion [expr {($tree_min + $tree_max) / 2.0}]
   utl::info FLW 47 [format "partition clk_core insertion %.1f to %.1f ps, balanced at %.1f" $tree_min $tree_max $partition_insertion]
 

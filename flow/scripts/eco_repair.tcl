@@ -22,6 +22,19 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_mode_constraints $::env([string toupper $mode]_SDC)
 set_propagated_clock [all_clocks]
+
+# The partitions' views give nominal delays, and the top's sign-off takes them so,
+# with the common clock path credited. Flat, the partitions' cells carry the
+# shared derates too, and on the fourth route flat timing read -19.1 ps of hold at
+# FF from u_ch2's landing data to the crossbar, where the views gave +3.2. The
+# top's ECO repairs with the views derated alike; the lanes, false paths in the
+# functional repairs and on dont-touch nets, are left alone.
+if {$level ne $partition} {
+  source [file dirname [info script]]/partition_clock.tcl
+  set partition_views [get_lib_cells */$partition]
+  set_timing_derate -cell_delay -early $partition_early_derate $partition_views
+  set_timing_derate -cell_delay -late $partition_clock_derate $partition_views
+}
 puts "$mode mode before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -59,50 +72,78 @@ if {$level ne $partition} {
   # route did not follow (GRT-0703 on a test of the third route's database).
   set setup_options {-skip_buffer_removal}
 }
+# The top's detailed route on kept guides came out 9.3 ps slower (SS) than the
+# ECO's estimate on the fourth route, where the ECO repaired to a margin of 0.
+set eco_setup_margin [expr {$level eq $partition ? 0 : 15}]
 
 # On the third route's extracted wires, repair_design left a BUFx2 behind 46 um
 # and six loads at 350 ps of slew (SS), although its own margin asked for 240. The
 # drivers of the pins still over the limit are sized up here, within their cell's
-# family and threshold voltage, by the ratio of their slew to the target.
+# family and threshold voltage, by the ratio of their slew to the target. On the
+# fourth route an AO21x2, the family's largest, still drove 50 um to a BUFx10 at
+# 485 ps: a driver with no larger size goes to the same size at the next faster
+# threshold voltage (RVT to LVT, the flops' and clock buffers'; SLVT is left to
+# the resizer), and one that is already there gets a buffer beside it, which
+# then drives the wire.
 proc drive_strength {name} {
   if {![regexp {x(p?)(\d+)} $name -> fraction digits]} {
     return 0
   }
   expr {$fraction eq "p" ? double("0.$digits") : double($digits)}
 }
+proc slew_violators {} {
+  global block
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set drivers [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name limit slew]} {
+      continue
+    }
+    # The pin's own net: a pin inside a module sees its net by the module's name,
+    # which the flat block does not know
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} {
+      utl::warn FLW 70 "slew violator $pin_name not found"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isBlock] || [[$driver getInst] isDoNotTouch]} {
+      continue
+    }
+    set ratio [expr {$slew / $limit}]
+    set inst [$driver getInst]
+    if {![dict exists $drivers $inst] || [lindex [dict get $drivers $inst] 0] < $ratio} {
+      dict set drivers $inst [list $ratio $net]
+    }
+  }
+  return $drivers
+}
+proc faster_threshold {master} {
+  if {![regexp {^(.*_ASAP7_75t_)R$} [$master getName] -> stem]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${stem}L]
+  expr {$faster eq "NULL" ? "" : $faster}
+}
 proc upsize_slew_drivers {target_share} {
   global block
   set resized 0
-  for {set round 0} {$round < 3} {incr round} {
-    with_output_to_variable report {report_check_types -max_slew -violators}
-    set drivers [dict create]
-    foreach line [split $report \n] {
-      if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name limit slew]} {
-        continue
-      }
-      set pin [get_pins -quiet $pin_name]
-      if {$pin eq ""} {
-        continue
-      }
-      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-      if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [[$driver getInst] isBlock] || [[$driver getInst] isDoNotTouch]} {
-        continue
-      }
-      set ratio [expr {$slew / ($limit * $target_share)}]
-      set inst [$driver getInst]
-      if {![dict exists $drivers $inst] || [dict get $drivers $inst] < $ratio} {
-        dict set drivers $inst $ratio
-      }
-    }
+  set swapped 0
+  set buffered 0
+  for {set round 0} {$round < 4} {incr round} {
+    set drivers [slew_violators]
     if {[dict size $drivers] == 0} {
       break
     }
     set changed 0
-    dict for {inst ratio} $drivers {
+    dict for {inst entry} $drivers {
+      lassign $entry ratio net
+      set ratio [expr {$ratio / $target_share}]
       set master [$inst getMaster]
       set name [$master getName]
       regexp {^([A-Za-z0-9]+?)x} $name -> family
@@ -121,15 +162,34 @@ proc upsize_slew_drivers {target_share} {
       }
       if {$best ne ""} {
         $inst swapMaster $best
+        incr resized
+        incr changed
+      } elseif {[set faster [faster_threshold $master]] ne ""} {
+        $inst swapMaster $faster
+        incr swapped
+        incr changed
+      } else {
+        # Largest and fastest already: a buffer beside the driver takes the wire.
+        # (insert_buffer stopped with a segmentation fault in its naming here.)
+        set output [$net getFirstOutput]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] eco_slew_buffer$buffered]
+        set short [odb::dbNet_create $block eco_slew_net$buffered]
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $output disconnect
+        $output connect $short
+        [$buffer findITerm A] connect $short
+        [$buffer findITerm Y] connect $net
+        incr buffered
         incr changed
       }
     }
     if {$changed == 0} {
       break
     }
-    incr resized $changed
   }
-  utl::info FLW 61 "$resized drivers sized up for slew"
+  utl::info FLW 61 "slew drivers: $resized sized up, $swapped to LVT, $buffered buffered"
 }
 
 # Functional mode: slew, setup and hold, with scan_en's case analysis lifted for
@@ -139,6 +199,9 @@ proc upsize_slew_drivers {target_share} {
 # partition), and at the top each receive chain starts about 200 ps down the
 # partition's rx_clk tree.
 if {$mode eq "func"} {
+  if {$level ne $partition} {
+    source [file dirname [info script]]/eco_clock.tcl
+  }
   set_false_path -to [get_ports {tx_lanes[*]}]
   unset_case_analysis [get_ports scan_en]
   repair_design -verbose {*}$design_margins
@@ -146,7 +209,7 @@ if {$mode eq "func"} {
     upsize_slew_drivers 0.75
   }
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -verbose {*}$setup_options
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}$setup_options
 }
 # The partition's 3 ps of hold margin held through its full re-route. The top's
 # detailed route on kept guides reads up to 7 ps from the estimate, and the full

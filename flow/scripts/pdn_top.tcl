@@ -24,9 +24,17 @@ define_pdn_grid -name strips -macro -cells $partition \
   -halo [list $halo_x $strip_grid_halo_y $halo_x $strip_grid_halo_y]
 add_pdn_connect -grid strips -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Memories have M4 supply stripes
+# Memories have M4 supply stripes. With the placement halo of 1 um in y as the
+# grid's halo, the core grid's M5 straps stopped 1.0 um above the banks, short of
+# the first row's VDD rail 1.05 um above them, which no strap then reached across
+# a bank pair and its narrow channel (41 um): 2.64% of drop on the fourth route,
+# at cells in that row above banks 5 and 6. A halo of 0.375 um in y ends the
+# straps between two rails (rails every 0.27 um from the core's lower edge, the
+# memories' upper edges 0.03 um above one), so that each rail above a memory is
+# crossed in full, with room for the via's enclosure.
+set memory_grid_halo_y 0.375
 define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeram_256x128} \
-  -halo [list $halo_x $halo_y $halo_x $halo_y]
+  -halo [list $halo_x $memory_grid_halo_y $halo_x $memory_grid_halo_y]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid memories -layers {M4 M5}

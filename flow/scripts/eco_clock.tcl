@@ -1,0 +1,184 @@
+# Clock balance of the top on the routed database's extracted wires, ahead of the
+# functional ECO's repairs
+#
+# The tree stage balances on placement estimates. On the fourth route those put
+# the top's flops 58 ps later than the extracted wires did, the partitions' pins
+# only 30 ps later: the tree's upper nets carry a non-default rule of double
+# spacing, which the estimate does not know, and the top's flops lie below more
+# of them (43 ps of it on the port's net and the root buffer's, which feed the
+# partitions' branches directly). Flat, the partitions' registers then came 53 ps
+# after the top's on average, and clk_core's skew was 134.1 ps at SS against 100.
+# The partitions hang on the port's net already and cannot come earlier, so here
+# the top's own branches are set again from the extracted arrivals, in one step:
+#   - the target is the later of the top flops' mean and the partitions' mean
+#     (a partition's registers follow its pin by its view's mean insertion,
+#     derated as the top's arrivals are);
+#   - each leaf of the top's registers gets delay buffers ahead of it, or loses
+#     those the tree stage put there, by as many stages as bring its flops'
+#     mean nearest the target;
+#   - each memory and partition pin likewise, ahead of the buffer at its pin.
+# Every change is local, a buffer beside the leaf or pin buffer it feeds, so the
+# placement estimate of each new net is short and close. The nets that lose or
+# gain a load keep their extracted wires; the incremental global route routes
+# them again.
+
+source [file dirname [info script]]/partition_clock.tcl
+lassign [partition_clock_insertion $build_dir/$partition/views/${partition}_slow.lib] tree_min tree_max
+set clock_partition_insertion [expr {($tree_min + $tree_max) / 2.0}]
+
+proc clock_arrival {iterm} {
+  set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  get_property [get_pins $name] arrival_max_rise
+}
+proc is_delay_stage {inst} {
+  regexp {^clock_(delay|raise)_|^clock_.*_delay(_eco)?[0-9]+$|^clkbuf_leaf_.*_delay_eco[0-9]+$} [$inst getName]
+}
+# The delay stage driving a buffer's input, if it drives nothing else
+proc delay_stage_ahead {buffer} {
+  set feed [[$buffer findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL" || ![is_delay_stage [$driver getInst]] || [llength [$feed getITerms]] != 2} {
+    return ""
+  }
+  return [$driver getInst]
+}
+proc remove_stage {stage} {
+  set feed [[$stage findITerm A] getNet]
+  set output [[$stage findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $stage} {
+      $load disconnect
+      $load connect $feed
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+}
+proc add_stage {buffer name} {
+  global block clock_delay_master
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set stage [odb::dbInst_create $block $clock_delay_master $name]
+  lassign [$buffer getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  $input disconnect
+  [$stage findITerm A] connect $feed
+  set delayed [odb::dbNet_create $block ${name}_out]
+  $delayed setSigType CLOCK
+  [$stage findITerm Y] connect $delayed
+  $input connect $delayed
+}
+# Stages in (positive) or out (negative) ahead of a buffer; returns the change
+proc set_stages {buffer error prefix} {
+  global clock_stage clock_added
+  set change 0
+  while {$error > $clock_stage / 2.0 && [set stage [delay_stage_ahead $buffer]] ne ""} {
+    remove_stage $stage
+    set error [expr {$error - $clock_stage}]
+    incr change -1
+  }
+  while {$error < -$clock_stage / 2.0} {
+    add_stage $buffer ${prefix}_delay_eco$clock_added
+    set error [expr {$error + $clock_stage}]
+    incr change
+    incr clock_added
+  }
+  return [list $change $error]
+}
+
+# The top's clk_core registers by leaf buffer
+set clock_leaves [dict create]
+set clock_flop_sum 0.0
+set clock_flop_count 0
+foreach clock_pin [all_registers -clock clk_core -clock_pins] {
+  if {![string match SDF* [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+    continue
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set clock_flop_sum [expr {$clock_flop_sum + $arrival}]
+  incr clock_flop_count
+  set leaf [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst]
+  dict lappend clock_leaves $leaf $arrival
+}
+set flop_mean [expr {$clock_flop_sum / $clock_flop_count}]
+
+# Memory and partition clock pins, with the insertion behind each
+set clock_macros {}
+set partition_sum 0.0
+set partition_count 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match fakeram* $master_name]} {
+    lappend clock_macros [list [$inst findITerm clk] 0.0]
+  } elseif {$master_name eq $partition} {
+    set pin [$inst findITerm clk_core]
+    lappend clock_macros [list $pin $clock_partition_insertion]
+    set partition_sum [expr {$partition_sum + [clock_arrival $pin] + $clock_partition_insertion}]
+    incr partition_count
+  }
+}
+set partition_mean [expr {$partition_count > 0 ? $partition_sum / $partition_count : $flop_mean}]
+set clock_target [expr {max($flop_mean, $partition_mean)}]
+
+# One delay stage: the mean delay of the tree's own delay buffers
+set delay_sum 0.0
+set delay_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(delay|raise)_} [$inst getName]]} {
+    set delay_sum [expr {$delay_sum + [clock_arrival [$inst findITerm Y]] - [clock_arrival [$inst findITerm A]]}]
+    incr delay_count
+  }
+}
+if {$delay_count == 0} {
+  utl::error FLW 63 "no delay buffer in the clk_core tree to measure a stage by"
+}
+set clock_stage [expr {$delay_sum / $delay_count}]
+set clock_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set clock_added 0
+utl::info FLW 64 [format "extracted clk_core arrivals: top flops' mean %.1f ps, partitions' registers' mean %.1f ps, target %.1f ps, delay stage %.1f ps" \
+  $flop_mean $partition_mean $clock_target $clock_stage]
+
+# Leaves
+set stages_in 0
+set stages_out 0
+dict for {leaf arrivals} $clock_leaves {
+  set mean [expr {[::tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  lassign [set_stages $leaf [expr {$mean - $clock_target}] [$leaf getName]] change error
+  if {$change > 0} {
+    incr stages_in $change
+  } else {
+    incr stages_out [expr {-$change}]
+  }
+}
+utl::info FLW 65 "[dict size $clock_leaves] leaves of the top's flops: $stages_in delay buffers added, $stages_out taken out"
+
+# Memory and partition pins, ahead of the buffer at each pin
+foreach entry $clock_macros {
+  lassign $entry pin insertion
+  set pin_buffer [[[$pin getNet] getFirstOutput] getInst]
+  set error [expr {[clock_arrival $pin] + $insertion - $clock_target}]
+  lassign [set_stages $pin_buffer $error [$pin_buffer getName]] change expected
+  utl::info FLW 67 [format "%s clock: %.1f ps from the target, %+d delay buffers, expected %.1f ps" \
+    [[$pin getInst] getName] $error $change $expected]
+}
+global_connect
+
+# New nets from their placement, the rest from the extracted wires again
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set arrivals {}
+foreach clock_pin [all_registers -clock clk_core -clock_pins] {
+  if {[string match SDF* [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+    lappend arrivals [get_property $clock_pin arrival_max_rise]
+  }
+}
+set arrivals [lsort -real $arrivals]
+utl::info FLW 68 [format "after the clock balance: top flops %.1f to %.1f ps, mean %.1f" \
+  [lindex $arrivals 0] [lindex $arrivals end] [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+foreach entry $clock_macros {
+  lassign $entry pin insertion
+  utl::info FLW 69 [format "%s registers at %.1f ps" [[$pin getInst] getName] [expr {[clock_arrival $pin] + $insertion}]]
+}
