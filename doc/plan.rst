@@ -620,19 +620,36 @@ uncertainty on both sides of the window, three stages centre the lanes (four
 had suited the earlier 30 ps of setup uncertainty).
 
 At the top, the memories' and partitions' clock pins are taken off before the
-tree is built. Each then gets two buffers, one near the closest leaf buffer and
-one at its pin, and that branch is hung on the tree net, some levels above the
-leaf, whose arrival plus the branch's own delay comes nearest the flops' mean
-arrival. For a partition the mean of its routed tree's insertion, read from its
-slow view, is added to its pin's arrival. Hung on the leaf's input, the banks
-at the west end were clocked up to 110 ps after the flops. Even fed near the
-root, the partitions' registers come about 45 ps after the top's flops, since
-their own tree is deeper, so the top's leaves are brought up to the latest
-partition with delay buffers, and the memories and earlier partitions follow
-with delay buffers ahead of their pins. At the top, a leaf that drives only
-flops takes its delay buffers ahead of the leaf buffer, which keeps driving
-its flops: a BUFx4 between a leaf and its flops drove up to 35 um of leaf wire
-and gave 89 ps of clock slew at TT on the third route.
+tree is built. Each store and partition then gets two buffers, one near the
+closest leaf buffer and one at its pin. The eight bank pins lie on one line
+along the banks' upper edges, two to each channel, with no top register west
+of the banks' middle, so they get a balanced spine in the row above the banks
+instead: a root at the pins' middle, a buffer for each half, one for each
+channel and one at each pin, no net over 50 um (on the fourth route a bank's
+branch net from its nearest leaf ran up to 190 um and came 40 to 60 ps later
+than estimated). Each branch is hung on the tree net, some levels above its
+first buffer, whose arrival plus the branch's own delay comes nearest the
+flops' mean arrival. For a partition the mean of its routed tree's insertion,
+read from its slow view and derated by the shared constraints' 5% as the top's
+own arrivals are, is added to its pin's arrival. Even fed from the clock
+port's net, the partitions' registers come after the top's flops, since their
+own tree is deeper, so the top's leaves are brought up to the latest partition
+with delay buffers, and the memories and earlier partitions follow with delay
+buffers ahead of the buffer at their pins. A leaf that drives only flops takes
+its delay buffers ahead of the leaf buffer, which keeps driving its flops: a
+BUFx4 between a leaf and its flops drove up to 35 um of leaf wire and gave
+89 ps of clock slew at TT on the third route.
+
+The tree stage balances on placement estimates, which on the fourth route put
+the top's flops 58 ps later than the extracted wires did and the partitions'
+pins only 30 ps later (the upper nets' non-default spacing is not in the
+estimate, and the top's flops lie below more of them). The top's ECO therefore
+sets the branches again from the extracted arrivals of the routed database:
+the target is the later of the top flops' mean and the partitions' mean, and
+every leaf of the top's flops and every memory and partition pin gets delay
+buffers ahead of its buffer, or loses those the tree stage gave it, by as many
+stages as bring it nearest the target. Every such change is a buffer beside
+the buffer it feeds, so the new nets are short.
 
 The ring outputs leave each strip's east pins through the top's port buffers,
 one BUFx4 for every lane and one for ``tx_clk``, set before placement in the
@@ -649,7 +666,11 @@ Power
 
 Partitions have M1 and M2 rails with M5 and M6 straps, and their supply pins
 are on M6. The top adds M5 and M6 in its own regions and over the SRAMs,
-whose supply pins are M4 stripes, and M7 straps over the whole die. Static
+whose supply pins are M4 stripes, and M7 straps over the whole die. The top's
+M5 straps stop 0.375 um from a memory in y, between two rails, so that the
+first rails above the banks are crossed in full: with the memories' 1 um
+placement halo as the grid's halo, no strap reached the first row's VDD rail
+across a bank pair (2.64% of drop on the fourth route). Static
 IR drop is 3% per rail in all, shared as 1.0% inside a partition and 2.0% at
 the top. The SRAMs are taken at 3 mW (256x64) and 5 mW (256x128).
 

@@ -140,9 +140,14 @@ The last routed partition (run record on the fourth partition route) is
 closed: its sign-off run (``signoff run signoff/age_channel.toml --record``)
 ended in SIGNOFF PASS. The third route, which had also passed with the
 release bars (``--release``), turned out to keep even-width M4 and M5 wires on
-its transmit branch, outside the windows its DRC drew; the fourth route has
-not been run with the release bars. The release is not cut yet: it waits for
-``make signoff`` from a clean checkout and its hand-off.
+its transmit branch, outside the windows its DRC drew. The partition's part of
+``make signoff`` was then run in a fresh clone of commit ``e971b0c`` (run
+record on the partition from a clean checkout): SIGNOFF PASS with 28 checks,
+the scan shift, layout and flat timing checks passing, and a final DEF and
+netlist identical to the fourth route's. ``signoff run
+signoff/age_channel.toml --release`` on that clean build also ended in
+SIGNOFF PASS (28 checks, 20 min). The release is not cut yet: ``make
+handoff`` writes both levels' views together and waits for the top.
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +157,12 @@ not been run with the release bars. The release is not cut yet: it waits for
      - Result
      - Run
    * - Sign-off verdict
-     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF PASS, 27 checks passed; from a clean checkout SIGNOFF PASS,
+       28 checks, also with the release bars
      - ``signoff run signoff/age_channel.toml --record`` (run record on the
-       partition sign-off)
+       partition sign-off); ``make -k signoff-age_channel`` and ``signoff run
+       signoff/age_channel.toml --release`` in a fresh clone of ``e971b0c``
+       (run record on the partition from a clean checkout)
    * - Transmit lanes, 32 ps window
      - +0.20 setup, +6.27 hold at SS; +7.64 setup, +10.78 hold at FF
      - ``scripts/lane_report.tcl`` (run record on the partition lane report)

@@ -211,3 +211,13 @@ lines.
      - 0 (router and sign-off)
      - 8,499.1
      - ``douai_age-route4.rst``
+   * - partition from a clean checkout (``make -k signoff-age_channel`` and its own checks, commit ``e971b0c``)
+     - ``age_channel``
+     - GDS, SIGNOFF PASS
+     - +2.8 (lanes, SS); +7.7 (FF)
+     - 0
+     - +2.9 (lanes, SS), +5.9 (FF)
+     - none
+     - 0
+     - 4,342.7
+     - ``age_channel-clean.rst``
