@@ -649,7 +649,13 @@ the target is the later of the top flops' mean and the partitions' mean, and
 every leaf of the top's flops and every memory and partition pin gets delay
 buffers ahead of its buffer, or loses those the tree stage gave it, by as many
 stages as bring it nearest the target. Every such change is a buffer beside
-the buffer it feeds, so the new nets are short.
+the buffer it feeds, so the new nets are short. On the fifth route this held
+for the leaves, stores and partitions, but the spine's feed buffer stood
+beside the leaf nearest the spine's root, in the channel between banks 4 and
+5, and hung six levels up on a net whose driver lay far from it: the banks
+came 115 to 136 ps late on the extracted wires, which delay buffers alone
+cannot take back (run record on the top's fifth route). The spine's feed
+belongs at its root, on a tree net whose driver is near it.
 
 The ring outputs leave each strip's east pins through the top's port buffers,
 one BUFx4 for every lane and one for ``tx_clk``, set before placement in the

@@ -211,7 +211,9 @@ hand-off and the integration notes.
 
 The state of the last routed top, which is not signed off: the top's fourth
 route (run record of that name), on the partition's fourth route, built by
-``make finish-douai_age`` in the main build. The hand-off views were not
+``make finish-douai_age`` in the main build. A fifth route with the flow of
+commit ``e971b0c`` did not reach its GDS (run record on the top's fifth
+route). The hand-off views were not
 rebuilt from it; they and most of the integration notes still rest on the
 first top route.
 

@@ -221,3 +221,13 @@ lines.
      - 0
      - 4,342.7
      - ``age_channel-clean.rst``
+   * - top fifth route: straps above the memories, bank clock spine, clock balance in the ECO on extracted wires
+     - ``douai_age``
+     - ECO detailed route (not converged at the end of the session)
+     - -182.5 (global route, crossbar read data); +16.4 on the ECO's estimates
+     - -2,198.9 (global route)
+     - -87.2 (global route, bank inputs); +6.0 on the ECO's estimates
+     - 1,110 (first global route)
+     - 4,499 after the ECO route's eighth pass
+     - n/a
+     - ``douai_age-route5.rst``
