@@ -654,8 +654,21 @@ for the leaves, stores and partitions, but the spine's feed buffer stood
 beside the leaf nearest the spine's root, in the channel between banks 4 and
 5, and hung six levels up on a net whose driver lay far from it: the banks
 came 115 to 136 ps late on the extracted wires, which delay buffers alone
-cannot take back (run record on the top's fifth route). The spine's feed
-belongs at its root, on a tree net whose driver is near it.
+cannot take back (run record on the top's fifth route). The ECO therefore also
+feeds a branch again where its registers stay later than the target by more
+than half a delay stage with every delay buffer ahead of its pins taken out:
+the branch's first buffer goes, and a chain of BUFx12f repeaters, the first
+beside the driver of an earlier net of the register tree (so that net gains
+only a short stub) and then one every 40 um along the rows, brings the clock to
+the branch's next buffer. The net chosen is the one whose expected arrival puts
+the branch half a stage early, at 32 ps a repeater stage (the spine's own 25 and
+50 um stages took 22 and 40 ps at SS), and delay buffers fill the rest. In the
+fifth route's second ECO the spine was fed from ``clkbuf_1_0_0_clk_core_west``
+through four repeaters, and on the ECO's estimates the banks' clocks came at
+424 to 445 ps against a target of 435, the top's flops at 420 to 476 ps
+(run record on the top's fifth route). The tree stage still hangs the spine
+where the fifth route had it; its feed belongs at its root, on a tree net whose
+driver is near it.
 
 The ring outputs leave each strip's east pins through the top's port buffers,
 one BUFx4 for every lane and one for ``tx_clk``, set before placement in the

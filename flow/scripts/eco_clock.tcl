@@ -139,6 +139,163 @@ set clock_added 0
 utl::info FLW 64 [format "extracted clk_core arrivals: top flops' mean %.1f ps, partitions' registers' mean %.1f ps, target %.1f ps, delay stage %.1f ps" \
   $flop_mean $partition_mean $clock_target $clock_stage]
 
+# A memory branch that comes late by more than the delay stages ahead of its pin
+# buffers can take back is fed again, earlier in the tree. On the fifth route the
+# bank spine's feed buffer stood in the channel between banks 4 and 5, hung six
+# levels up on a net that reached it through the channel: 142 ps for that one
+# stage, and the banks' registers 115 to 136 ps after the target. Its head buffer
+# goes; a chain of repeaters, the first beside the driver of an earlier tree net
+# (so that net gains only a short stub), then one every 40 um along the rows,
+# brings the clock to the next buffer of the branch. The tree net is the one
+# whose expected arrival brings the branch half a stage early, which the stages
+# below then fill. On the same route a 25 um and a 50 um stage of the spine took
+# 22 and 40 ps at SS (BUFx12f), hence 32 ps for each 40 um repeater stage here.
+set refeed_pitch [ord::microns_to_dbu 40.0]
+set refeed_stage_delay 32.0
+set refeed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# The first buffer of a memory's own branch: the one whose input hangs on the
+# register tree (the branch's buffers are named clock_bank* and clock_macro*)
+proc branch_head {pin_buffer} {
+  set inst $pin_buffer
+  while {[set driver [[[$inst findITerm A] getNet] getFirstOutput]] ne "NULL"
+         && [regexp {^clock_(bank|macro)} [[$driver getInst] getName]]} {
+    set inst [$driver getInst]
+  }
+  return $inst
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc inside_macro {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+# Points every pitch along the path from the driver, first up or down to the
+# target's row, then along it; "" if one falls on a macro
+proc refeed_points {from_x from_y to_x to_y} {
+  global refeed_pitch
+  set points {}
+  set vertical [expr {abs($to_y - $from_y)}]
+  set length [expr {$vertical + abs($to_x - $from_x)}]
+  for {set along 0} {$along < $length} {incr along $refeed_pitch} {
+    if {$along <= $vertical} {
+      set x $from_x
+      set y [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]
+    } else {
+      set y $to_y
+      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($along - $vertical)}]
+    }
+    if {[inside_macro $x $y]} {
+      return ""
+    }
+    lappend points [list $x $y]
+  }
+  return $points
+}
+# Heads of late branches, with the mean lateness that their stages cannot take back
+set refeed_heads [dict create]
+foreach entry $clock_macros {
+  lassign $entry pin insertion
+  set pin_buffer [[[$pin getNet] getFirstOutput] getInst]
+  set removable 0
+  set buffer $pin_buffer
+  while {[set stage [delay_stage_ahead $buffer]] ne ""} {
+    incr removable
+    set buffer $stage
+  }
+  set late [expr {[clock_arrival $pin] + $insertion - $clock_target - $removable * $clock_stage}]
+  set head [branch_head $pin_buffer]
+  dict lappend refeed_heads $head $late
+}
+set refeeds 0
+dict for {head lates} $refeed_heads {
+  set late [expr {[::tcl::mathop::+ {*}$lates] / double([llength $lates])}]
+  if {$late <= $clock_stage / 2.0 || ![regexp {^clock_(bank|macro)} [$head getName]]} {
+    continue
+  }
+  set head_output [[$head findITerm Y] getNet]
+  set next_inputs {}
+  foreach iterm [$head_output getITerms] {
+    if {[$iterm getInst] ne $head} {
+      lappend next_inputs $iterm
+    }
+  }
+  if {[llength $next_inputs] != 1} {
+    utl::warn FLW 72 "[$head getName] drives [llength $next_inputs] buffers; its branch stays $late ps late"
+    continue
+  }
+  set next_input [lindex $next_inputs 0]
+  lassign [[$next_input getInst] getLocation] to_x to_y
+  # Delay from the next buffer's input to the branch's registers, with every
+  # removable stage out
+  set branch [expr {$clock_target + $late - [clock_arrival $next_input]}]
+  set best ""
+  set best_error 1e18
+  foreach inst [$block getInsts] {
+    # The tree's own buffers above its leaves, named by the clock's port
+    if {![regexp {^clkbuf_[0-9].*_clk_core} [$inst getName]]} {
+      continue
+    }
+    set feed [[$inst findITerm Y] getNet]
+    if {$feed eq "NULL" || [$feed getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] from_x from_y
+    set points [refeed_points $from_x $from_y $to_x $to_y]
+    if {$points eq ""} {
+      continue
+    }
+    set expected [expr {[clock_arrival [$inst findITerm Y]] + [llength $points] * $refeed_stage_delay + $branch}]
+    set error [expr {abs($expected - ($clock_target - $clock_stage / 2.0))}]
+    if {$error < $best_error} {
+      set best [list $inst $points $expected]
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 73 "no tree net to feed [$head getName]'s branch from; it stays $late ps late"
+    continue
+  }
+  lassign $best driver points expected
+  set head_name [$head getName]
+  $next_input disconnect
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $head_output
+  set feed [[$driver findITerm Y] getNet]
+  set index 0
+  foreach point $points {
+    set repeater [odb::dbInst_create $block $refeed_master ${head_name}_feed$index]
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $feed
+    set feed [odb::dbNet_create $block ${head_name}_feed${index}_out]
+    $feed setSigType CLOCK
+    [$repeater findITerm Y] connect $feed
+    incr index
+  }
+  $next_input connect $feed
+  incr refeeds
+  utl::info FLW 74 [format "%s branch %.1f ps late: fed from %s's net through %d repeaters, expected %.1f ps from the target" \
+    $head_name $late [$driver getName] [llength $points] [expr {$expected - $clock_target}]]
+}
+# The re-fed branches' pins from their new placement
+if {$refeeds > 0} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Leaves
 set stages_in 0
 set stages_out 0
