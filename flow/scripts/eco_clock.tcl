@@ -87,39 +87,42 @@ proc set_stages {buffer error prefix} {
   return [list $change $error]
 }
 
-# The top's clk_core registers by leaf buffer
-set clock_leaves [dict create]
-set clock_flop_sum 0.0
-set clock_flop_count 0
-foreach clock_pin [all_registers -clock clk_core -clock_pins] {
-  if {![string match SDF* [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
-    continue
+# The top's clk_core registers by leaf buffer, the memory and partition clock
+# pins with the insertion behind each, and the target
+proc measure_clock {} {
+  global block partition clock_partition_insertion clock_leaves flop_mean clock_macros partition_mean clock_target
+  set clock_leaves [dict create]
+  set clock_flop_sum 0.0
+  set clock_flop_count 0
+  foreach clock_pin [all_registers -clock clk_core -clock_pins] {
+    if {![string match SDF* [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set clock_flop_sum [expr {$clock_flop_sum + $arrival}]
+    incr clock_flop_count
+    set leaf [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst]
+    dict lappend clock_leaves $leaf $arrival
   }
-  set arrival [get_property $clock_pin arrival_max_rise]
-  set clock_flop_sum [expr {$clock_flop_sum + $arrival}]
-  incr clock_flop_count
-  set leaf [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst]
-  dict lappend clock_leaves $leaf $arrival
-}
-set flop_mean [expr {$clock_flop_sum / $clock_flop_count}]
-
-# Memory and partition clock pins, with the insertion behind each
-set clock_macros {}
-set partition_sum 0.0
-set partition_count 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[string match fakeram* $master_name]} {
-    lappend clock_macros [list [$inst findITerm clk] 0.0]
-  } elseif {$master_name eq $partition} {
-    set pin [$inst findITerm clk_core]
-    lappend clock_macros [list $pin $clock_partition_insertion]
-    set partition_sum [expr {$partition_sum + [clock_arrival $pin] + $clock_partition_insertion}]
-    incr partition_count
+  set flop_mean [expr {$clock_flop_sum / $clock_flop_count}]
+  set clock_macros {}
+  set partition_sum 0.0
+  set partition_count 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match fakeram* $master_name]} {
+      lappend clock_macros [list [$inst findITerm clk] 0.0]
+    } elseif {$master_name eq $partition} {
+      set pin [$inst findITerm clk_core]
+      lappend clock_macros [list $pin $clock_partition_insertion]
+      set partition_sum [expr {$partition_sum + [clock_arrival $pin] + $clock_partition_insertion}]
+      incr partition_count
+    }
   }
+  set partition_mean [expr {$partition_count > 0 ? $partition_sum / $partition_count : $flop_mean}]
+  set clock_target [expr {max($flop_mean, $partition_mean)}]
 }
-set partition_mean [expr {$partition_count > 0 ? $partition_sum / $partition_count : $flop_mean}]
-set clock_target [expr {max($flop_mean, $partition_mean)}]
+measure_clock
 
 # One delay stage: the mean delay of the tree's own delay buffers
 set delay_sum 0.0
@@ -138,6 +141,48 @@ set clock_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set clock_added 0
 utl::info FLW 64 [format "extracted clk_core arrivals: top flops' mean %.1f ps, partitions' registers' mean %.1f ps, target %.1f ps, delay stage %.1f ps" \
   $flop_mean $partition_mean $clock_target $clock_stage]
+
+# The extracted parasitics without the named nets, whose wires no longer match
+# them; those nets keep their placement estimates
+proc spef_without {source target names} {
+  set dropped [dict create]
+  foreach name $names {
+    dict set dropped $name 1
+  }
+  set ids [dict create]
+  set input [open $source]
+  set output [open $target w]
+  set skipping 0
+  while {[gets $input line] >= 0} {
+    if {$skipping} {
+      if {[string match {[*]END*} $line]} {
+        set skipping 0
+      }
+      continue
+    }
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name] && [dict exists $dropped $name]} {
+      dict set ids $id 1
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> id] && [dict exists $ids $id]} {
+      set skipping 1
+      continue
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {[dict size $ids] != [llength $names]} {
+    utl::error FLW 75 "[llength $names] nets to drop from $source, [dict size $ids] found"
+  }
+}
+proc read_clock_parasitics {} {
+  global corners clock_spef
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $clock_spef
+  }
+}
+set clock_spef $spef
+set refeed_nets {}
 
 # A memory branch that comes late by more than the delay stages ahead of its pin
 # buffers can take back is fed again, earlier in the tree. On the fifth route the
@@ -268,6 +313,11 @@ dict for {head lates} $refeed_heads {
   }
   lassign $best driver points expected
   set head_name [$head getName]
+  foreach net [list [[$head findITerm A] getNet] [[$driver findITerm Y] getNet]] {
+    if {[lsearch -exact $refeed_nets [$net getName]] < 0} {
+      lappend refeed_nets [$net getName]
+    }
+  }
   $next_input disconnect
   odb::dbInst_destroy $head
   odb::dbNet_destroy $head_output
@@ -288,12 +338,19 @@ dict for {head lates} $refeed_heads {
   utl::info FLW 74 [format "%s branch %.1f ps late: fed from %s's net through %d repeaters, expected %.1f ps from the target" \
     $head_name $late [$driver getName] [llength $points] [expr {$expected - $clock_target}]]
 }
-# The re-fed branches' pins from their new placement
+# The re-fed branches from their new placement. The net that a head left and the
+# net that a chain joins keep no extracted wires: on the fifth route's second ECO
+# the spine's old feed net was read with its wire to the destroyed head, and the
+# leaves below that net, balanced on it, came 90 to 125 ps early once routed
+# (-69.8 ps of setup at SS on the crossbar's read data). Everything is then
+# measured again.
 if {$refeeds > 0} {
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  set clock_spef $build_dir/$level/5_3_eco_clock.spef
+  spef_without $spef $clock_spef $refeed_nets
+  read_clock_parasitics
+  measure_clock
+  utl::info FLW 76 [format "after feeding again: top flops' mean %.1f ps, partitions' registers' mean %.1f ps, target %.1f ps" \
+    $flop_mean $partition_mean $clock_target]
 }
 
 # Leaves
@@ -321,10 +378,12 @@ foreach entry $clock_macros {
 }
 global_connect
 
-# New nets from their placement, the rest from the extracted wires again
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $spef
+# New nets from their placement, the rest from the extracted wires again. The
+# shift session reads the same parasitics: the functional session's extraction
+# is replaced by what the balance kept of it.
+read_clock_parasitics
+if {$clock_spef ne $spef} {
+  file rename -force $clock_spef $spef
 }
 set arrivals {}
 foreach clock_pin [all_registers -clock clk_core -clock_pins] {
