@@ -60,6 +60,9 @@ $(FLOW_BUILD)/$(1)/5_2_route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=func ECO_INPUT=$(FLOW_BUILD)/$(1)/5_2_route.odb,5_3_eco_func)
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=shift ECO_INPUT=$(FLOW_BUILD)/$(1)/5_3_eco_func.odb,5_3_eco_shift)
+	$(if $(filter $(FLOW_TOP),$(1)),$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTED=$(FLOW_BUILD)/$(1)/5_4_eco_routed.odb,5_4_eco_routed))
+	$(if $(filter $(FLOW_TOP),$(1)),$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=func ECO_ROUND=2 ECO_INPUT=$(FLOW_BUILD)/$(1)/5_4_eco_routed.odb,5_5_eco2_func))
+	$(if $(filter $(FLOW_TOP),$(1)),$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=shift ECO_ROUND=2 ECO_INPUT=$(FLOW_BUILD)/$(1)/5_3_eco_func.odb,5_5_eco2_shift))
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS),6_eco)
 	$$(call backend_reports,$(1),6_final)
 $(FLOW_BUILD)/$(1)/6_final.def: $(FLOW_BUILD)/$(1)/6_final.odb

@@ -57,6 +57,15 @@ if {$level eq $partition} {
 }
 check_antennas -report_file $build_dir/$level/6_eco_antenna.rpt
 
+# The top's first ECO round ends with its routed database, on whose extracted
+# wires the second round repairs again (eco_repair.tcl with ECO_ROUND=2): on the
+# fifth route the first round's estimates read +18.3 ps of setup at SS and its
+# route -67.5 ps, on the crossbar's read select.
+if {[info exists ::env(ECO_ROUTED)]} {
+  write_db $::env(ECO_ROUTED)
+  exit
+}
+
 # Netlist for hand-off and for flat timing, without the fillers
 write_verilog $build_dir/$level/6_final.v
 

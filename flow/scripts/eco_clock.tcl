@@ -122,6 +122,56 @@ proc measure_clock {} {
   set partition_mean [expr {$partition_count > 0 ? $partition_sum / $partition_count : $flop_mean}]
   set clock_target [expr {max($flop_mean, $partition_mean)}]
 }
+# Clock pin slew: at most 60 ps at TT. On the fifth route's second ECO 12 of the
+# top's flops came over it at TT, worst 78.4 ps at u_bank_xbar/row_data_q[385],
+# whose driver is a delay buffer of the tree stage (BUFx4) between a leaf and
+# seven flops, one of them 29 um away. In the second round, on the wires that the
+# first round's route gave, every driver of the top's flops whose clock pins
+# reach more than 60 ps at SS (above TT's slews) takes the smallest clock buffer
+# with the drive for 45 ps, before the balance, which then counts its new delay.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set clock_drivers [dict create]
+foreach clock_pin [all_registers -clock clk_core -clock_pins] {
+  if {![string match SDF* [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+    continue
+  }
+  set slew [get_property $clock_pin slew_max]
+  set driver [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst]
+  if {![dict exists $clock_drivers $driver] || [dict get $clock_drivers $driver] < $slew} {
+    dict set clock_drivers $driver $slew
+  }
+}
+set clock_buffers {}
+foreach master [[[[ord::get_db] findMaster BUFx4_ASAP7_75t_L] getLib] getMasters] {
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_L$} [$master getName]]} {
+    lappend clock_buffers $master
+  }
+}
+set clock_buffers [lsort -command {apply {{a b} {
+  expr {[drive_strength [$a getName]] < [drive_strength [$b getName]] ? -1 : 1}}}} $clock_buffers]
+set clock_upsized 0
+dict for {driver slew} $clock_drivers {
+  if {$eco_round < 2 || $slew <= 60.0} {
+    continue
+  }
+  set drive [drive_strength [[$driver getMaster] getName]]
+  set needed [expr {$drive * $slew / 45.0}]
+  set choice [lindex $clock_buffers end]
+  foreach master $clock_buffers {
+    if {[drive_strength [$master getName]] >= $needed} {
+      set choice $master
+      break
+    }
+  }
+  if {[drive_strength [$choice getName]] > $drive} {
+    utl::info FLW 77 [format "%s: clock pins at %.1f ps, %s to %s" [$driver getName] $slew \
+      [[$driver getMaster] getName] [$choice getName]]
+    $driver swapMaster $choice
+    incr clock_upsized
+  }
+}
+utl::info FLW 78 "$clock_upsized drivers of the top's flops sized up for clock pin slew"
+
 measure_clock
 
 # One delay stage: the mean delay of the tree's own delay buffers
