@@ -129,9 +129,11 @@ proc measure_clock {} {
 # first round's route gave, every driver of the top's flops whose clock pins
 # reach more than 60 ps at SS (above TT's slews) takes the smallest clock buffer
 # with the drive for 45 ps, before the balance, which then counts its new delay.
+# After that round, 11 pins still came over at TT, worst 76.9 ps at
+# u_ring_node/rr_out_valid, on cfg_clk: the flops of every clock are sized here.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set clock_drivers [dict create]
-foreach clock_pin [all_registers -clock clk_core -clock_pins] {
+foreach clock_pin [all_registers -clock_pins] {
   if {![string match SDF* [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
     continue
   }
