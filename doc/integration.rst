@@ -224,15 +224,20 @@ own M6 supply pins are joined to these straps inside the block.
        to the memories, against the 52 mW that the requirements' 3 and 5 mW a
        macro add up to; the run's report does not break the memories' share
        down further. The signed-off partition reads 14.93 mW (run record on
-       the partition sign-off), and the top's fourth route 175.1 mW (run
-       record on the top's fourth route).
+       the partition sign-off), the top's fourth route 175.1 mW (run
+       record on the top's fourth route), and its fifth route after the
+       ECO's second round 178.0 mW, 147.0 mW of it in the macros (run
+       record on the top's fifth route).
      - sign-off top (``power``)
    * - Static drop inside a partition
      - 0.62% (4.4 mV), share 1.0%
      - sign-off partition (``ir``)
    * - Static drop at the top, partitions' power included
      - 2.98% on ``VDD`` (20.9 mV), 2.53% on ``VSS`` (17.7 mV), share 2.0%,
-       worst in ``u_ch3`` at x = 249 um
+       worst in ``u_ch3`` at x = 249 um, on the first top route; 0.69% on
+       ``VDD`` (4.84 mV) and 0.68% on ``VSS``, at ``u_store2``, on the fifth
+       route after the ECO's second round (run record on the top's fifth
+       route), which leaves the chip 1.3 points of the top's 2.0% share
      - sign-off top (``ir``)
 
 The requirements give each rail 3% of static drop inside the block, which the

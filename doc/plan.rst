@@ -666,9 +666,17 @@ the branch half a stage early, at 32 ps a repeater stage (the spine's own 25 and
 fifth route's second ECO the spine was fed from ``clkbuf_1_0_0_clk_core_west``
 through four repeaters, and on the ECO's estimates the banks' clocks came at
 424 to 445 ps against a target of 435, the top's flops at 420 to 476 ps
-(run record on the top's fifth route). The tree stage still hangs the spine
-where the fifth route had it; its feed belongs at its root, on a tree net whose
-driver is near it.
+(run record on the top's fifth route). A feed changes two nets of the tree:
+the balance leaves them out of the extraction, takes their placement
+estimates and measures the whole clock again, since the leaves below the old
+feed net come earlier once that net loses its wire to the removed head. The
+incremental global route can still route such a net well beyond its estimate
+(one stage of the old feed net took 133.5 ps at SS after the ECO's route,
+48.2 ps before), so the top's ECO runs in two rounds: the second repairs and
+balances again on the extracted wires of the first round's route, and there
+also sizes up the drivers of flops whose clock pins pass 60 ps at SS. The tree
+stage still hangs the spine where the fifth route had it; its feed belongs at
+its root, on a tree net whose driver is near it.
 
 The ring outputs leave each strip's east pins through the top's port buffers,
 one BUFx4 for every lane and one for ``tx_clk``, set before placement in the
@@ -689,7 +697,8 @@ whose supply pins are M4 stripes, and M7 straps over the whole die. The top's
 M5 straps stop 0.375 um from a memory in y, between two rails, so that the
 first rails above the banks are crossed in full: with the memories' 1 um
 placement halo as the grid's halo, no strap reached the first row's VDD rail
-across a bank pair (2.64% of drop on the fourth route). Static
+across a bank pair (2.64% of drop on the fourth route; 0.69% on the fifth,
+run record on the top's fifth route). Static
 IR drop is 3% per rail in all, shared as 1.0% inside a partition and 2.0% at
 the top. The SRAMs are taken at 3 mW (256x64) and 5 mW (256x128).
 

@@ -209,13 +209,13 @@ hand-off and the integration notes.
        netlists, parasitics and constraints, the lane report and the
        manifest; the integration notes
 
-The state of the last routed top, which is not signed off: the top's fourth
-route (run record of that name), on the partition's fourth route, built by
-``make finish-douai_age`` in the main build. A fifth route with the flow of
-commit ``e971b0c`` did not reach its GDS (run record on the top's fifth
-route). The hand-off views were not
-rebuilt from it; they and most of the integration notes still rest on the
-first top route.
+The state of the last routed top, which is not signed off: the top's fifth
+route after its ECO's second round (run record on the top's fifth route), on
+the partition's fourth route, built in the main build (floorplan to detailed
+route with the flow of commit ``e971b0c``, the ECO's first round with that of
+``d0c3aac`` and its second with that of ``a741123``). The hand-off views were
+rebuilt from it by ``make handoff`` where this table says so; most of the
+integration notes still rest on the first top route.
 
 .. list-table::
    :header-rows: 1
@@ -225,36 +225,39 @@ first top route.
      - Result
      - Run
    * - Sign-off verdict
-     - SIGNOFF FAIL: failed ir; open size, slack and electrical; 25 checks
-       passed
-     - ``signoff run signoff/douai_age.toml -j 8 --record`` on that
-       database, recorded in ``runs/signoff.csv``
+     - SIGNOFF FAIL: failed clocks (and ir, on its obsolete pending row, now
+       removed); open size, slack and electrical; 25 checks passed
+     - ``signoff run signoff/douai_age.toml -j 8`` on that database
    * - Testbench, gate level, coverage, mutants, equivalence, crossings, LVS
      - pass
      - same
    * - Setup, functional mode
-     - -9.3 ps at SS on two endpoints (the crossbar's read data and a store
-       writer's slot); the lanes at the top pins pass (+13.7 ps setup at SS)
+     - -15.5 ps at SS on 23 endpoints (store writers' slots from the chunk
+       loader's format register); the lanes at the top pins pass (+13.4 ps
+       setup at SS)
      - same (slack)
    * - Hold
-     - met, +3.2 ps at FF
+     - met in both modes, +8.8 ps at SS, +1.1 ps at FF
      - same (slack)
    * - Slew, port buffers
-     - 4 pins over 320 ps at SS on bank 0's write data; every port buffered
+     - one pin over 320 ps at SS (320.4 ps); every port buffered
      - same (electrical)
    * - Clock-pin slew at TT
-     - met
+     - 11 of 7,985 pins over 60 ps, worst 76.9 ps on ``cfg_clk``
      - same (clocks)
    * - ``clk_core`` skew across the hierarchy
-     - 134.1 ps at SS, 127.6 ps at FF, against 100 ps
+     - 68.1 ps at SS, 74.1 ps at FF, against 100 ps; flat setup -15.5 ps,
+       flat hold -1.4 ps at SS and FF
      - ``scripts/flat_timing.sh douai_age``
    * - Static IR drop
-     - 2.64% on ``VDD`` on one rail above banks 5 and 6, 0.68% on ``VSS``,
-       against 2%
+     - 0.69% on ``VDD``, 0.68% on ``VSS``, against 2%
      - sign-off (ir)
    * - DRC, LVS, routing
      - no DRC marker in the windows the deck ran, no short, no wire above M7
      - sign-off (drc, lvs, routing)
+   * - Scan shift, final netlist
+     - 20 chains, 2,643 cycles: SCAN PASS
+     - ``scripts/scan_shift.sh douai_age``
    * - Size
      - 50,372 cells of the top's own logic, at most 42,000
      - sign-off (size)

@@ -221,13 +221,43 @@ lines.
      - 0
      - 4,342.7
      - ``age_channel-clean.rst``
-   * - top fifth route: straps above the memories, bank clock spine, clock balance in the ECO on extracted wires
+   * - top fifth route: straps above the memories, bank clock spine, clock balance in the ECO on extracted wires; first ECO (``e971b0c``)
      - ``douai_age``
-     - ECO detailed route (not converged at the end of the session)
+     - ECO detailed route (not converged, stopped)
      - -182.5 (global route, crossbar read data); +16.4 on the ECO's estimates
      - -2,198.9 (global route)
      - -87.2 (global route, bank inputs); +6.0 on the ECO's estimates
      - 1,110 (first global route)
      - 4,499 after the ECO route's eighth pass
      - n/a
+     - ``douai_age-route5.rst``
+   * - top fifth route, second ECO: late bank branch fed again (``2d0ec61``)
+     - ``douai_age``
+     - GDS, sign-off (SIGNOFF FAIL)
+     - -69.8 (crossbar read data, capture leaves early)
+     - -1,188.8
+     - -31.0 (FF, bank inputs)
+     - n/a
+     - 0 (router and sign-off)
+     - n/a
+     - ``douai_age-route5.rst``
+   * - top fifth route, third ECO: clock measured again after the feed (``d0c3aac``)
+     - ``douai_age``
+     - GDS (no sign-off)
+     - -67.5 (crossbar read select)
+     - -1,992.7
+     - +5.6 (SS), -20.4 (FF)
+     - n/a
+     - 0 (router)
+     - n/a
+     - ``douai_age-route5.rst``
+   * - top fifth route, ECO's second round on the routed database (``a741123``)
+     - ``douai_age``
+     - GDS, sign-off (SIGNOFF FAIL)
+     - -15.5 (store writer slot from the loader's format register); lanes at the top pins +13.4
+     - -180.0
+     - +8.8 (SS), +1.1 (FF); shift +15.9 (SS), +1.1 (FF)
+     - n/a
+     - 0 (router and sign-off)
+     - 8,611.2
      - ``douai_age-route5.rst``
