@@ -16,14 +16,13 @@ place, connect, clock and time the block.
 
 The design is not signed off (see Open items). Every figure below names its
 run in the last column of its table, by one of the names in the table
-that follows. Apart from the lane figures of the partition alone, they rest
-on the routed databases of the second partition route and the first top
-route, made with the flow of commit ``82f5254``, which the hand-off and the
-repeated sign-off runs read. The lane figures of the partition alone come
-from its signed-off route, the fourth partition route (run record of that
-name). The top was routed twice more, and the hand-off was not rebuilt from
-those routes, so the top's figures are those of its first route unless the
-row says otherwise.
+that follows. Unless a row names a later run, they rest on the routed
+databases of the second partition route and the first top route, made with
+the flow of commit ``82f5254``, which the repeated sign-off runs read. The
+hand-off itself (``make handoff``, HANDOFF PASS, manifest at commit
+``5061378``) was rebuilt from the partition's signed-off fourth route and the
+top's fifth route after its ECO's second round, and the lane tables below come
+from it; the other rows were not all read again from that hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -366,35 +365,35 @@ slacks take the uncertainty off as well.
      - Setup, FF
      - Hold, FF
    * - ``tx_lanes`` at the top pins, 35 ps window
-     - -5.80 (ch. 1, lane 49)
-     - -10.34 (ch. 3, lane 31)
-     - -2.65 (ch. 0, lane 37)
-     - +2.08 (ch. 3, lane 31)
+     - +2.08 (ch. 0, lane 10)
+     - -1.45 (ch. 1, lane 31)
+     - +8.82 (ch. 0, lane 10)
+     - +11.18 (ch. 1, lane 31)
    * - ``tx_lanes`` of the partition alone, 32 ps window
-     - +2.8 (lane 10)
-     - +2.9 (lane 31)
-     - +7.7 (lane 10)
-     - +10.6 (lane 31)
+     - +2.78 (lane 10)
+     - +2.90 (lane 31)
+     - +7.66 (lane 10)
+     - +10.60 (lane 31)
    * - ``rx_lanes`` at the top pins
-     - +310.42 (ch. 3, lane 9)
-     - +56.25 (ch. 0, lane 63)
-     - +286.64 (ch. 3, lane 4)
-     - +118.74 (ch. 0, lane 63)
+     - +296.81 (ch. 3, lane 9)
+     - +64.04 (ch. 0, lane 65)
+     - +276.33 (ch. 3, lane 9)
+     - +125.40 (ch. 0, lane 65)
 
-The partition's row comes from its signed-off fourth route (the flow's
-report on its final database, run record on the fourth partition route; the
-hand-off's lane report has not been run on it), with 8 ps of uncertainty on
-``tx_clk`` on both sides, because a lane and the clock edge it is compared
-with come from the same ``clk_core`` edge. The top's rows come from the
-hand-off run on the first top route, whose constraints took 30 ps of setup
-uncertainty on ``tx_clk``. There every transmit lane missed one side of its
-window at SS. On the top's third route, flat timing reads the lanes at the
-top pins at +4.9 ps setup and +6.0 ps hold (SS), +9.7 and +13.6 ps (FF) (run
-record on the top's third route). The fourth top route puts a matched BUFx4
-port buffer on every lane and on ``tx_clk``, beside the strip's pins; there
-the flow's reports read +13.7 ps setup and +8.6 ps hold at SS, +16.4 and
-+16.8 ps at FF, and flat timing +2.4 ps and -1.7 ps at SS, +9.1 and +11.0 ps
-at FF (run record on the top's fourth route).
+All rows come from ``make handoff`` run on the top's fifth route after its
+ECO's second round and on the partition's signed-off fourth route
+(``lanes/summary.txt``; run record on the top's fifth route), with 8 ps of
+uncertainty on ``tx_clk`` on both sides, because a lane and the clock edge it
+is compared with come from the same ``clk_core`` edge. At SS two transmit
+lanes of each channel (lanes 31 and 35) miss the early side of the
+window by up to 1.45 ps in this flat report, where the top's sign-off, timing
+the partitions by their views, reads the lanes at the top pins at +13.4 ps
+setup and +8.8 ps hold; the flat figures carry the shared 5% derates inside
+the partitions as well. Earlier: on the first top route, with 30 ps of setup
+uncertainty on ``tx_clk``, every transmit lane missed one side of its window
+at SS; the fourth top route put a matched BUFx4 port buffer on every lane and
+on ``tx_clk``, beside the strip's pins (run record on the top's fourth
+route).
 
 Resets
 ------

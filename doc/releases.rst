@@ -213,9 +213,10 @@ The state of the last routed top, which is not signed off: the top's fifth
 route after its ECO's second round (run record on the top's fifth route), on
 the partition's fourth route, built in the main build (floorplan to detailed
 route with the flow of commit ``e971b0c``, the ECO's first round with that of
-``d0c3aac`` and its second with that of ``a741123``). The hand-off views were
-rebuilt from it by ``make handoff`` where this table says so; most of the
-integration notes still rest on the first top route.
+``d0c3aac`` and its second with that of ``a741123``). ``make handoff`` was
+run on it and the partition's fourth route (HANDOFF PASS, manifest at commit
+``5061378``); most of the integration notes still rest on the first top
+route, the lane tables excepted.
 
 .. list-table::
    :header-rows: 1
