@@ -73,8 +73,11 @@ if {$level ne $partition} {
   set setup_options {-skip_buffer_removal}
 }
 # The top's detailed route on kept guides came out 9.3 ps slower (SS) than the
-# ECO's estimate on the fourth route, where the ECO repaired to a margin of 0.
-set eco_setup_margin [expr {$level eq $partition ? 0 : 15}]
+# ECO's estimate on the fourth route, where the ECO repaired to a margin of 0. On
+# the fifth route, with a margin of 15 ps, the second round's estimates read
+# +17.2 ps and its route -15.5 ps (32.7 ps slower; the first round 85.8 ps, with a
+# clock stage that its re-route made 85 ps slower): 45 ps at the top, in both rounds.
+set eco_setup_margin [expr {$level eq $partition ? 0 : 45}]
 
 # On the third route's extracted wires, repair_design left a BUFx2 behind 46 um
 # and six loads at 350 ps of slew (SS), although its own margin asked for 240. The
@@ -205,16 +208,26 @@ if {$mode eq "func"} {
   set_false_path -to [get_ports {tx_lanes[*]}]
   unset_case_analysis [get_ports scan_en]
   repair_design -verbose {*}$design_margins
+  # On the fifth route's second round u_bank_xbar/row_data_q[27]'s D was under
+  # the 320 ps on the estimates and 320.4 ps routed: at the top the drivers are
+  # sized against 80% of the limit. The design's limit is then set above every
+  # Liberty limit, which then stand alone again; the partitions' views give
+  # their pins none, and a limit of 320 ps would be new there (five of them,
+  # store_rdata and inject_start, at 321 to 463 ps on the fifth route).
   if {$level ne $partition} {
+    set_max_transition 256 [current_design]
     upsize_slew_drivers 0.75
+    set_max_transition 10000 [current_design]
   }
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}$setup_options
 }
 # The partition's 3 ps of hold margin held through its full re-route. The top's
 # detailed route on kept guides reads up to 7 ps from the estimate, and the full
-# re-route left -3.5 ps (FF) on a 3 ps margin: 6 ps there.
-set eco_hold_margin [expr {$level eq $partition ? 3 : 6}]
+# re-route left -3.5 ps (FF) on a 3 ps margin: 6 ps there. On the fifth route
+# 6 ps left +1.1 ps at FF in sign-off and -1.4 ps in flat timing (u_ch3's landing
+# data to the crossbar): 10 ps at the top.
+set eco_hold_margin [expr {$level eq $partition ? 3 : 10}]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Only new and resized cells move in legalisation
