@@ -138,6 +138,7 @@ proc upsize_slew_drivers {target_share} {
   set resized 0
   set swapped 0
   set buffered 0
+  set name_index 0
   for {set round 0} {$round < 4} {incr round} {
     set drivers [slew_violators]
     if {[dict size $drivers] == 0} {
@@ -174,9 +175,14 @@ proc upsize_slew_drivers {target_share} {
       } else {
         # Largest and fastest already: a buffer beside the driver takes the wire.
         # (insert_buffer stopped with a segmentation fault in its naming here.)
+        # The names skip those of an earlier ECO round's buffers.
         set output [$net getFirstOutput]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] eco_slew_buffer$buffered]
-        set short [odb::dbNet_create $block eco_slew_net$buffered]
+        while {[$block findInst eco_slew_buffer$name_index] ne "NULL"
+               || [$block findNet eco_slew_net$name_index] ne "NULL"} {
+          incr name_index
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] eco_slew_buffer$name_index]
+        set short [odb::dbNet_create $block eco_slew_net$name_index]
         lassign [$inst getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
