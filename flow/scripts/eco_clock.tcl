@@ -390,13 +390,77 @@ dict for {head lates} $refeed_heads {
   utl::info FLW 74 [format "%s branch %.1f ps late: fed from %s's net through %d repeaters, expected %.1f ps from the target" \
     $head_name $late [$driver getName] [llength $points] [expr {$expected - $clock_target}]]
 }
+# Clock pins over 60 ps at SS after the sizing above, whose driver's own output
+# is fast, are slow by the wire. After the fifth route's fourth ECO, 8 cfg_clk
+# pins of u_ring_node came to 72.6 ps at TT, on two leaves whose BUFx24 drivers
+# (12 ps at their outputs) stood at y = 173 um, across the top strip from their
+# flops at y = 193 to 198 um. Such a driver moves to the middle of its loads,
+# unless that falls on a macro; the clock then reaches it on its feed net, and
+# both nets keep no extracted wires. The move happens in the functional session,
+# whose legalisation places the driver (eco_repair.tcl leaves moved cells free).
+set clock_moved 0
+if {$eco_round >= 2} {
+  set slow_drivers [dict create]
+  foreach clock_pin [all_registers -clock_pins] {
+    if {![string match SDF* [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+      continue
+    }
+    set slew [get_property $clock_pin slew_max]
+    if {$slew <= 60.0} {
+      continue
+    }
+    set driver [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst]
+    if {![dict exists $slow_drivers $driver] || [dict get $slow_drivers $driver] < $slew} {
+      dict set slow_drivers $driver $slew
+    }
+  }
+  dict for {driver slew} $slow_drivers {
+    if {[$driver isDoNotTouch] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set output_slew [get_property [get_pins [$driver getName]/Y] slew_max]
+    if {$output_slew > $slew / 2.0} {
+      continue
+    }
+    set output [[$driver findITerm Y] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $driver} {
+        set box [[$load getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr loads
+      }
+    }
+    set x [expr {round($sum_x / $loads)}]
+    set y [expr {round($sum_y / $loads)}]
+    if {[inside_macro $x $y]} {
+      utl::info FLW 81 [format "%s: clock pins at %.1f ps, its loads' middle on a macro; not moved" [$driver getName] $slew]
+      continue
+    }
+    lassign [$driver getLocation] old_x old_y
+    $driver setLocation $x $y
+    dict set ::eco_moved [$driver getName] 1
+    foreach net [list [[$driver findITerm A] getNet] $output] {
+      if {[lsearch -exact $refeed_nets [$net getName]] < 0} {
+        lappend refeed_nets [$net getName]
+      }
+    }
+    utl::info FLW 79 [format "%s: clock pins at %.1f ps, %.1f ps at its output; moved from (%.1f, %.1f) to the middle of its %d loads (%.1f, %.1f)" \
+      [$driver getName] $slew $output_slew [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] $loads [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr clock_moved
+  }
+}
+
 # The re-fed branches from their new placement. The net that a head left and the
 # net that a chain joins keep no extracted wires: on the fifth route's second ECO
 # the spine's old feed net was read with its wire to the destroyed head, and the
 # leaves below that net, balanced on it, came 90 to 125 ps early once routed
 # (-69.8 ps of setup at SS on the crossbar's read data). Everything is then
 # measured again.
-if {$refeeds > 0} {
+if {$refeeds > 0 || $clock_moved > 0} {
   set clock_spef $build_dir/$level/5_3_eco_clock.spef
   spef_without $spef $clock_spef $refeed_nets
   read_clock_parasitics

@@ -207,6 +207,7 @@ proc upsize_slew_drivers {target_share} {
 # tree while its scan input is timed from the mean arrival (-9.1 ps at FF in the
 # partition), and at the top each receive chain starts about 200 ps down the
 # partition's rx_clk tree.
+set eco_moved [dict create]
 if {$mode eq "func"} {
   if {$level ne $partition} {
     source [file dirname [info script]]/eco_clock.tcl
@@ -236,12 +237,13 @@ if {$mode eq "func"} {
 set eco_hold_margin [expr {$level eq $partition ? 3 : 10}]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-# Only new and resized cells move in legalisation
+# Only new, resized and moved cells move in legalisation
 set locked {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && ![dict exists $eco_moved $name]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
