@@ -20,9 +20,11 @@ that follows. Unless a row names a later run, they rest on the routed
 databases of the second partition route and the first top route, made with
 the flow of commit ``82f5254``, which the repeated sign-off runs read. The
 hand-off itself (``make handoff``, HANDOFF PASS, manifest at commit
-``5061378``) was rebuilt from the partition's signed-off fourth route and the
-top's fifth route after its ECO's second round, and the lane tables below come
-from it; the other rows were not all read again from that hand-off.
+``c579b51``) was rebuilt from the partition's signed-off fourth route and the
+top's fifth route after its fourth ECO; the lane tables, the power row and
+the open items below come from that hand-off and its sign-off run (run
+record on the top's fifth route), and the other rows were not all read again
+from it.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +46,17 @@ from it; the other rows were not all read again from that hand-off.
        second partition route, recorded in commit ``cc1bf6b`` (SIGNOFF OPEN)
      - same, for ``age_channel``; the partition's signed-off run on its third
        route has a run record of its own (partition sign-off)
+   * - sign-off top, fifth route
+     - ``signoff run signoff/douai_age.toml -j 8 --record`` on the top's fifth
+       route after its fourth ECO, recorded in ``runs/signoff.csv``
+     - the database behind the hand-off (run record on the top's fifth route)
    * - flat timing
      - ``scripts/flat_timing.sh douai_age``
      - clock insertion and skew across the hierarchy
+   * - layout check
+     - ``scripts/check_layout.tcl`` on the top's fifth route after its fourth
+       ECO
+     - utilization, SLVT share and channels
    * - scan shift
      - ``scripts/scan_shift.sh douai_age`` on the final netlists of the first
        top route
@@ -224,9 +234,10 @@ own M6 supply pins are joined to these straps inside the block.
        macro add up to; the run's report does not break the memories' share
        down further. The signed-off partition reads 14.93 mW (run record on
        the partition sign-off), the top's fourth route 175.1 mW (run
-       record on the top's fourth route), and its fifth route after the
-       ECO's second round 178.0 mW, 147.0 mW of it in the macros (run
-       record on the top's fifth route).
+       record on the top's fourth route), its fifth route after the ECO's
+       earlier second round 178.0 mW, 147.0 mW of it in the macros, and
+       after its fourth ECO 177.9 mW (both in the run record on the top's
+       fifth route).
      - sign-off top (``power``)
    * - Static drop inside a partition
      - 0.62% (4.4 mV), share 1.0%
@@ -235,8 +246,9 @@ own M6 supply pins are joined to these straps inside the block.
      - 2.98% on ``VDD`` (20.9 mV), 2.53% on ``VSS`` (17.7 mV), share 2.0%,
        worst in ``u_ch3`` at x = 249 um, on the first top route; 0.69% on
        ``VDD`` (4.84 mV) and 0.68% on ``VSS``, at ``u_store2``, on the fifth
-       route after the ECO's second round (run record on the top's fifth
-       route), which leaves the chip 1.3 points of the top's 2.0% share
+       route after the ECO's earlier second round and again after its fourth
+       ECO (run record on the top's fifth route), which leaves the chip 1.3
+       points of the top's 2.0% share
      - sign-off top (``ir``)
 
 The requirements give each rail 3% of static drop inside the block, which the
@@ -246,9 +258,10 @@ of the ``VDD`` and ``VSS`` pin shapes. The chip's grid must therefore meet the b
 strap along its length, with M8 straps and V7 vias on a pitch fine enough
 that the chip's own drop along the straps stays small. Whatever the chip's
 grid drops before the block's pins comes on top of the block's 3% and must be
-budgeted by the chip. At the top the block's share is exceeded on the first
-top route (an open item), so no margin of the 3% is left there for the chip
-to use.
+budgeted by the chip. At the top the block's share was exceeded on the first
+top route; on the fifth route, behind the hand-off, the top drops 0.69% and
+the signed-off partition 0.38% (run record on the fourth partition route),
+so 1.9 points of the block's 3% are unused.
 
 Clocks
 ------
@@ -365,10 +378,10 @@ slacks take the uncertainty off as well.
      - Setup, FF
      - Hold, FF
    * - ``tx_lanes`` at the top pins, 35 ps window
-     - +2.08 (ch. 0, lane 10)
-     - -1.45 (ch. 1, lane 31)
-     - +8.82 (ch. 0, lane 10)
-     - +11.18 (ch. 1, lane 31)
+     - +2.29 (ch. 0, lane 10)
+     - -1.31 (ch. 2, lane 31)
+     - +8.97 (ch. 1, lane 10)
+     - +11.24 (ch. 2, lane 31)
    * - ``tx_lanes`` of the partition alone, 32 ps window
      - +2.78 (lane 10)
      - +2.90 (lane 31)
@@ -381,14 +394,15 @@ slacks take the uncertainty off as well.
      - +125.40 (ch. 0, lane 65)
 
 All rows come from ``make handoff`` run on the top's fifth route after its
-ECO's second round and on the partition's signed-off fourth route
+fourth ECO and on the partition's signed-off fourth route
 (``lanes/summary.txt``; run record on the top's fifth route), with 8 ps of
 uncertainty on ``tx_clk`` on both sides, because a lane and the clock edge it
 is compared with come from the same ``clk_core`` edge. At SS two transmit
 lanes of each channel (lanes 31 and 35) miss the early side of the
-window by up to 1.45 ps in this flat report, where the top's sign-off, timing
-the partitions by their views, reads the lanes at the top pins at +13.4 ps
-setup and +8.8 ps hold; the flat figures carry the shared 5% derates inside
+window by up to 1.31 ps in this flat report (1.45 ps after the ECO's earlier
+second round), where the top's own final report, timing the partitions by
+their views, reads the lanes at the top pins at +13.6 ps setup and +8.9 ps
+hold; the flat figures carry the shared 5% derates inside
 the partitions as well. Earlier: on the first top route, with 30 ps of setup
 uncertainty on ``tx_clk``, every transmit lane missed one side of its window
 at SS; the fourth top route put a matched BUFx4 port buffer on every lane and
@@ -615,20 +629,14 @@ register or memory clock pin across the hierarchy is that of ``u_bank5``
 Open items
 ----------
 
-These are open in the databases behind the hand-off (the first top route),
-and the chip inherits them until the next release. The top has since been
-routed three more times, and the hand-off has not been rebuilt from any of
-those routes. The fourth top route (run record of that name) buffers the ring
-outputs and passes the receive chains' scan inputs; it misses functional
-setup at SS by 9.3 ps on two endpoints, slew on four pins, and in flat timing
-the 100 ps of ``clk_core`` skew (134.1 ps at SS) and hold at FF (-19.1 ps).
-The third top route (run record of that name, on the partition's fourth
-route) has the crossbar's read data registered beside the banks, the ring
-outputs unbuffered and the strip channels' rails on the grid; its figures
-(functional setup -54.4 ps at SS on the receive chains' scan inputs and
--18.9 ps at a bank's write data, the lanes at the top pins +17.6 ps, no wire
-on M8) are in that record. Each stands in the sign-off open items list
-except where the last column says otherwise.
+These are open in the databases behind the hand-off (the top's fifth route
+after its fourth ECO, on the partition's signed-off fourth route), and the
+chip inherits them until the next release. Each stands in the sign-off open
+items list except where the last column says otherwise. On that route the
+top's setup, hold, slew, static drop, DRC, LVS and routing pass its sign-off;
+the first top route's misses (setup -527.8 ps, 877 slew pins, 2.98% drop,
+wires on M8, DRC and LVS markers) are closed, each in the run record that
+closed it.
 
 .. list-table::
    :header-rows: 1
@@ -637,42 +645,28 @@ except where the last column says otherwise.
    * - Item
      - Figure
      - Run
-   * - Transmit lanes against ``tx_clk``
-     - -5.80 setup, -10.34 hold at SS against 35 ps at the top pins
-     - hand-off (lanes)
-   * - Top setup
-     - -527.8 ps at SS, -144.0 ps at FF, on the crossbar's read select into
-       the local port
-     - sign-off top
-   * - Top hold
-     - -9.4 ps (SS) and -24.9 ps (FF) in functional mode, -95.8 ps on the
-       ``rx_clk`` chains' scan inputs while shifting
-     - sign-off top
-   * - Slew
-     - 877 pins over 320 ps at SS (worst 1.25 ns); 18 clock pins over 60 ps
-       at TT
-     - sign-off top
-   * - ``clk_core`` skew across the hierarchy
-     - 111.3 ps at SS against 100 ps
-     - flat timing
-   * - Static IR drop at the top
-     - 2.98% on ``VDD`` against the top's 2% share; the grid with one more
-       M7 pair over the middle of the strips' supply pins (commit
-       ``9dd346d``), rebuilt over the first route, reads 1.01% on ``VDD`` and
-       0.68% on ``VSS`` and has not been routed (run record on the top's
-       static IR drop)
-     - sign-off top
-   * - Wires above M7
-     - 269 nets with wires on M8, so the abstract obstructs M8, which the
-       chip's grid needs to reach the M7 supply pins
-     - sign-off top, hand-off (abstract)
-   * - DRC
-     - 34 markers of M4.W.3 and M5.W.3 at the east pins of ``u_ch1``, 4 of
-       M8.S.5 in the memory band
-     - sign-off top
-   * - LVS
-     - 4 shorts where the top routed into the top 0.52 um of the strips
-     - sign-off top
+   * - Clock-pin slew at TT
+     - 8 of 7,985 clock pins over 60 ps, worst 72.6 ps at
+       ``u_ring_node/rr_out_valid``, all on one ``cfg_clk`` leaf whose driver
+       stands across the top strip from its flops
+     - sign-off top, fifth route
+   * - Transmit lanes against ``tx_clk``, flat
+     - -1.31 ps hold at SS on lanes 31 and 35 of each channel at the top
+       pins (setup +2.29 ps), which the top's sign-off reads as met
+     - hand-off (lanes), flat timing on the fifth route
+   * - Size
+     - 50,372 cells of the top's own logic against at most 42,000
+     - sign-off top, fifth route
+   * - Utilization at the start
+     - 54.1% against the outline's 52% +/- 2
+     - layout check
+   * - Receive chains' scan inputs
+     - the partition's functional constraints still count ``scan_in[2]``
+       from ``clk_core``'s mean arrival, where the top's count it from
+       ``rx_clk``; in shift mode each receive chain's scan input needs hold
+       buffers at the top, with no lock-up latch at the chain's head; not in
+       the sign-off open items
+     - sign-off partition and top (pass)
    * - Pin order of the ring links
      - the west and east pins of a channel are in different orders (Pins);
        not in the sign-off open items

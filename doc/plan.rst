@@ -674,9 +674,16 @@ incremental global route can still route such a net well beyond its estimate
 (one stage of the old feed net took 133.5 ps at SS after the ECO's route,
 48.2 ps before), so the top's ECO runs in two rounds: the second repairs and
 balances again on the extracted wires of the first round's route, and there
-also sizes up the drivers of flops whose clock pins pass 60 ps at SS. The tree
-stage still hangs the spine where the fifth route had it; its feed belongs at
-its root, on a tree net whose driver is near it.
+also sizes up the drivers of flops whose clock pins pass 60 ps at SS, and
+moves such a driver to the middle of its loads where its own output is fast
+and the wire sets the pins' slew (from commit ``c579b51``, not yet recorded; a ``cfg_clk`` leaf stood across the top
+strip from its flops after the fifth route's fourth ECO: 72.6 ps at TT). Each
+round repairs setup to a margin of 45 ps and hold to 10 ps, since its
+detailed route routes every net again: on the fifth route the paths at the
+margin came out 19 to 33 ps slower than the round's estimates (run record on
+the top's fifth route). The tree stage still hangs the spine where the fifth
+route had it; its feed belongs at its root, on a tree net whose driver is
+near it.
 
 The ring outputs leave each strip's east pins through the top's port buffers,
 one BUFx4 for every lane and one for ``tx_clk``, set before placement in the

@@ -210,13 +210,12 @@ hand-off and the integration notes.
        manifest; the integration notes
 
 The state of the last routed top, which is not signed off: the top's fifth
-route after its ECO's second round (run record on the top's fifth route), on
-the partition's fourth route, built in the main build (floorplan to detailed
-route with the flow of commit ``e971b0c``, the ECO's first round with that of
-``d0c3aac`` and its second with that of ``a741123``). ``make handoff`` was
-run on it and the partition's fourth route (HANDOFF PASS, manifest at commit
-``5061378``); most of the integration notes still rest on the first top
-route, the lane tables excepted.
+route after its fourth ECO (run record on the top's fifth route), on the
+partition's fourth route, built in the main build (floorplan to detailed
+route with the flow of commit ``e971b0c``, both ECO rounds with that of
+``eba4c07``). ``make handoff`` was run on it and the partition's fourth route
+(HANDOFF PASS); most of the integration notes still rest on the first top
+route, the lane tables and power excepted.
 
 .. list-table::
    :header-rows: 1
@@ -226,33 +225,37 @@ route, the lane tables excepted.
      - Result
      - Run
    * - Sign-off verdict
-     - SIGNOFF FAIL: failed clocks (and ir, on its obsolete pending row, now
-       removed); open size, slack and electrical; 25 checks passed
-     - ``signoff run signoff/douai_age.toml -j 8`` on that database
+     - SIGNOFF FAIL: open clocks and size; failed slack and electrical only
+       on their pending rows, which nothing fails under and which are now
+       removed; 25 checks passed
+     - ``signoff run signoff/douai_age.toml -j 8 --record`` on that database
    * - Testbench, gate level, coverage, mutants, equivalence, crossings, LVS
      - pass
      - same
    * - Setup, functional mode
-     - -15.5 ps at SS on 23 endpoints (store writers' slots from the chunk
-       loader's format register); the lanes at the top pins pass (+13.4 ps
-       setup at SS)
+     - met: +13.6 ps at SS at the lanes on the top's pins, +26.4 ps inside
+       the top
      - same (slack)
    * - Hold
-     - met in both modes, +8.8 ps at SS, +1.1 ps at FF
+     - met in both modes, +21.5 ps at SS, +14.7 ps at TT, +1.0 ps at FF; the
+       lanes at the top's pins +8.9 ps at SS
      - same (slack)
    * - Slew, port buffers
-     - one pin over 320 ps at SS (320.4 ps); every port buffered
+     - met on every pin; every port buffered
      - same (electrical)
    * - Clock-pin slew at TT
-     - 11 of 7,985 pins over 60 ps, worst 76.9 ps on ``cfg_clk``
+     - 8 of 7,985 pins over 60 ps, worst 72.6 ps, all on one ``cfg_clk`` leaf
      - same (clocks)
    * - ``clk_core`` skew across the hierarchy
-     - 68.1 ps at SS, 74.1 ps at FF, against 100 ps; flat setup -15.5 ps,
-       flat hold -1.4 ps at SS and FF
+     - 69.2 ps at SS, 76.3 ps at FF, against 100 ps; flat setup +2.3 ps,
+       flat hold +3.3 ps at FF and -1.3 ps at SS on the transmit lanes
      - ``scripts/flat_timing.sh douai_age``
    * - Static IR drop
      - 0.69% on ``VDD``, 0.68% on ``VSS``, against 2%
      - sign-off (ir)
+   * - Power on ``test=workload`` at TT
+     - 177.9 mW
+     - sign-off (power)
    * - DRC, LVS, routing
      - no DRC marker in the windows the deck ran, no short, no wire above M7
      - sign-off (drc, lvs, routing)

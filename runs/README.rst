@@ -261,3 +261,13 @@ lines.
      - 0 (router and sign-off)
      - 8,611.2
      - ``douai_age-route5.rst``
+   * - top fifth route, fourth ECO: margins of 45 ps setup and 10 ps hold in both rounds (``eba4c07``)
+     - ``douai_age``
+     - GDS, sign-off (SIGNOFF FAIL: clock-pin slew and size open)
+     - +13.6 (lanes at the top pins; store writer slot +26.4)
+     - 0.0
+     - +8.9 (SS), +1.0 (FF); flat +3.3 (FF), -1.3 (lanes, SS)
+     - n/a
+     - 0 (router and sign-off)
+     - 8,661.1
+     - ``douai_age-route5.rst``
