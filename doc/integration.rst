@@ -20,8 +20,8 @@ that follows. Unless a row names a later run, they rest on the routed
 databases of the second partition route and the first top route, made with
 the flow of commit ``82f5254``, which the repeated sign-off runs read. The
 hand-off itself (``make handoff``, HANDOFF PASS, manifest at commit
-``c579b51``) was rebuilt from the partition's signed-off fourth route and the
-top's fifth route after its fourth ECO; the lane tables, the power row and
+``b9e78ca``) was rebuilt from the partition's signed-off fourth route and the
+top's fifth route after its fifth ECO; the lane tables, the power row and
 the open items below come from that hand-off and its sign-off run (run
 record on the top's fifth route), and the other rows were not all read again
 from it.
@@ -47,14 +47,14 @@ from it.
      - same, for ``age_channel``; the partition's signed-off run on its third
        route has a run record of its own (partition sign-off)
    * - sign-off top, fifth route
-     - ``signoff run signoff/douai_age.toml -j 8 --record`` on the top's fifth
-       route after its fourth ECO, recorded in ``runs/signoff.csv``
+     - ``signoff run signoff/douai_age.toml -j 11 --record`` on the top's fifth
+       route after its fifth ECO, recorded in ``runs/signoff.csv``
      - the database behind the hand-off (run record on the top's fifth route)
    * - flat timing
      - ``scripts/flat_timing.sh douai_age``
      - clock insertion and skew across the hierarchy
    * - layout check
-     - ``scripts/check_layout.tcl`` on the top's fifth route after its fourth
+     - ``scripts/check_layout.tcl`` on the top's fifth route after its fifth
        ECO
      - utilization, SLVT share and channels
    * - scan shift
@@ -630,10 +630,11 @@ Open items
 ----------
 
 These are open in the databases behind the hand-off (the top's fifth route
-after its fourth ECO, on the partition's signed-off fourth route), and the
+after its fifth ECO, on the partition's signed-off fourth route), and the
 chip inherits them until the next release. Each stands in the sign-off open
 items list except where the last column says otherwise. On that route the
-top's setup, hold, slew, static drop, DRC, LVS and routing pass its sign-off;
+top's setup, hold, slew, static drop, DRC, LVS and routing pass its sign-off,
+and flat timing across the hierarchy passes, the transmit lanes included;
 the first top route's misses (setup -527.8 ps, 877 slew pins, 2.98% drop,
 wires on M8, DRC and LVS markers) are closed, each in the run record that
 closed it.
@@ -646,14 +647,9 @@ closed it.
      - Figure
      - Run
    * - Clock-pin slew at TT
-     - 8 of 7,985 clock pins over 60 ps, worst 72.6 ps at
-       ``u_ring_node/rr_out_valid``, all on one ``cfg_clk`` leaf whose driver
-       stands across the top strip from its flops
+     - 1 of 7,985 clock pins over 60 ps, 60.018 ps at
+       ``u_bank_xbar/row_data_q[385]`` on ``clk_core``
      - sign-off top, fifth route
-   * - Transmit lanes against ``tx_clk``, flat
-     - -1.31 ps hold at SS on lanes 31 and 35 of each channel at the top
-       pins (setup +2.29 ps), which the top's sign-off reads as met
-     - hand-off (lanes), flat timing on the fifth route
    * - Size
      - 50,372 cells of the top's own logic against at most 42,000
      - sign-off top, fifth route

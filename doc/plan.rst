@@ -676,7 +676,7 @@ incremental global route can still route such a net well beyond its estimate
 balances again on the extracted wires of the first round's route, and there
 also sizes up the drivers of flops whose clock pins pass 60 ps at SS, and
 moves such a driver to the middle of its loads where its own output is fast
-and the wire sets the pins' slew (from commit ``c579b51``, not yet recorded; a ``cfg_clk`` leaf stood across the top
+and the wire sets the pins' slew (from commit ``c579b51``; a ``cfg_clk`` leaf stood across the top
 strip from its flops after the fifth route's fourth ECO: 72.6 ps at TT). Each
 round repairs setup to a margin of 45 ps and hold to 10 ps, since its
 detailed route routes every net again: on the fifth route the paths at the

@@ -210,10 +210,10 @@ hand-off and the integration notes.
        manifest; the integration notes
 
 The state of the last routed top, which is not signed off: the top's fifth
-route after its fourth ECO (run record on the top's fifth route), on the
-partition's fourth route, built in the main build (floorplan to detailed
-route with the flow of commit ``e971b0c``, both ECO rounds with that of
-``eba4c07``). ``make handoff`` was run on it and the partition's fourth route
+route after its fifth ECO (run record on the top's fifth route), on the
+partition's fourth route (floorplan to detailed route with the flow of commit
+``e971b0c``, the ECO's first round with that of ``eba4c07``, its second round
+and last route with that of ``b9e78ca``). ``make handoff`` was run on it and the partition's fourth route
 (HANDOFF PASS); most of the integration notes still rest on the first top
 route, the lane tables and power excepted.
 
@@ -225,30 +225,28 @@ route, the lane tables and power excepted.
      - Result
      - Run
    * - Sign-off verdict
-     - SIGNOFF FAIL: open clocks and size; failed slack and electrical only
-       on their pending rows, which nothing fails under and which are now
-       removed; 25 checks passed
-     - ``signoff run signoff/douai_age.toml -j 8 --record`` on that database
+     - SIGNOFF OPEN: 27 checks passed; open clocks (one pin at 60.018 ps)
+       and size
+     - ``signoff run signoff/douai_age.toml -j 11 --record`` on that database
    * - Testbench, gate level, coverage, mutants, equivalence, crossings, LVS
      - pass
      - same
    * - Setup, functional mode
-     - met: +13.6 ps at SS at the lanes on the top's pins, +26.4 ps inside
+     - met: +13.5 ps at SS at the lanes on the top's pins, +17.1 ps inside
        the top
      - same (slack)
    * - Hold
-     - met in both modes, +21.5 ps at SS, +14.7 ps at TT, +1.0 ps at FF; the
-       lanes at the top's pins +8.9 ps at SS
+     - met in both modes, +22.6 ps at SS, +15.5 ps at TT, +0.8 ps at FF
      - same (slack)
    * - Slew, port buffers
      - met on every pin; every port buffered
      - same (electrical)
    * - Clock-pin slew at TT
-     - 8 of 7,985 pins over 60 ps, worst 72.6 ps, all on one ``cfg_clk`` leaf
+     - 1 of 7,985 pins over 60 ps, 60.018 ps, a crossbar flop on ``clk_core``
      - same (clocks)
    * - ``clk_core`` skew across the hierarchy
-     - 69.2 ps at SS, 76.3 ps at FF, against 100 ps; flat setup +2.3 ps,
-       flat hold +3.3 ps at FF and -1.3 ps at SS on the transmit lanes
+     - 69.4 ps at SS, 76.3 ps at FF, against 100 ps; FLAT TIMING PASS,
+       setup +2.2 ps and hold +1.1 ps at SS (the transmit lanes)
      - ``scripts/flat_timing.sh douai_age``
    * - Static IR drop
      - 0.69% on ``VDD``, 0.68% on ``VSS``, against 2%

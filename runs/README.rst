@@ -271,3 +271,13 @@ lines.
      - 0 (router and sign-off)
      - 8,661.1
      - ``douai_age-route5.rst``
+   * - top fifth route, fifth ECO: a clock driver moved to its loads, two lanes trimmed (``b9e78ca``)
+     - ``douai_age``
+     - GDS, sign-off (SIGNOFF OPEN: one clock pin at 60.018 ps, and size)
+     - +13.5 (lanes at the top pins; crossbar read data +17.1)
+     - 0.0
+     - +11.9 (SS), +0.8 (FF); flat +1.1 (SS), +3.5 (FF): FLAT TIMING PASS
+     - n/a
+     - 0 (router and sign-off)
+     - 8,660.6
+     - ``douai_age-route5.rst``

@@ -315,6 +315,71 @@ Own checks on the same database:
 - ``scripts/scan_shift.sh douai_age``: SCAN PASS, 20 chains shifted for
   2,643 cycles.
 
+Fifth ECO: a clock driver moved to its loads, two lanes trimmed (flow of commit ``b9e78ca``)
+--------------------------------------------------------------------------------------------
+
+The second round runs again on the fourth ECO's first-round route
+(``5_4_eco_routed.odb``, whose round is unchanged by the commits since), in a
+scratch build with the recipe's commands; its results were then copied into
+the main build, the stamps renewed by hand and the GDS made by ``make
+finish-douai_age``. Against the fourth ECO it changes:
+
+- ``eco_clock.tcl`` (commit ``c579b51``): a clock driver whose flops' clock
+  pins stay over 60 ps at SS after the sizing, and whose own output slew is
+  under half of theirs, moves to the middle of its loads; both its nets keep
+  no extracted wires and the clock is measured again.
+- ``eco.tcl`` (commit ``b9e78ca``): after the last route, the port buffers of
+  transmit lanes 31 and 35 of every channel take the RVT cell of the same
+  footprint (flat timing of the fourth ECO read them as every channel's
+  earliest lanes, hold -0.7 to -1.3 ps at SS with +17.8 to +18.5 ps of setup;
+  a session on that database put the swap at +9.8 ps early and +10.8 ps late
+  at SS, +3.1 and +3.8 ps at FF).
+
+Second round (``FLW`` lines and repair summaries)::
+
+    clkbuf_4_10__f_cfg_clk: clock pins at 80.3 ps, BUFx12f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+    clkbuf_4_10__f_cfg_clk: clock pins at 75.8 ps, 18.7 ps at its output; moved from (253.9, 173.3) to the middle of its 9 loads (252.9, 192.9)
+    661 leaves of the top's flops: 30 delay buffers added, 123 taken out; top flops 429.3 to 457.4 ps
+    slew drivers: 10 sized up, 2 buffered; setup to +45.1 ps on the estimates; hold to +10.0 ps (252 buffers)
+    348 cells in functional mode, 1 in shift mode
+    detailed route from 23,196 markers to none, 42 min 9 s at 12 threads
+
+Own timing (``6_final`` reports)::
+
+    func SS  setup WNS 13.5 (lanes; u_bank_xbar/read_data[222] +17.1)   hold WNS 11.9
+    func FF  setup WNS 16.3                                              hold WNS 0.8 (u_ch1/tx_credit[3])
+    shift    setup +542.6 (SS)                                           hold +22.6 (SS), +0.8 (FF)
+
+Sign-off (``signoff run signoff/douai_age.toml -j 11 --record``): slack
+36 of 36 items and electrical 13 of 13 pass, with their pending rows gone;
+setup +17.1 ps at SS inside the top (``u_bank_xbar/read_data[222]``; the
+lanes at the top's pins +13.5 ps in the own report), hold +22.6 ps (SS),
++15.5 (TT) and +0.8 (FF, ``u_ch1/tx_credit[3]``) in both modes. ``clocks``
+(open row): 1 of 7,985 clock pins over 60 ps at TT, 60.018 ps at
+``u_bank_xbar/row_data_q[385]`` on ``clk_core``; the moved ``cfg_clk`` leaf's
+8 pins are under the limit. ``size`` open as before. LVS, DRC (200 windows),
+power, placement, parasitics, crossings, exceptions, sdc and grid passed;
+``ir`` 0.69% on VDD and 0.68% on VSS; ``power`` 177.9 mW on
+``test=workload`` at TT; ``record``: ``runs/signoff.csv`` renewed by this
+run (setup +13.5 ps, hold +0.8 ps, 847,761 um of wire). About 3,360 s::
+
+    SIGNOFF OPEN douai_age (not signed off): 27 passed; open: size, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The verdict is OPEN, not FAIL: every check passes or stands as an open row of
+``signoff/pending``.
+
+Own checks on the same database:
+
+- ``scripts/flat_timing.sh douai_age``: FLAT TIMING PASS. Functional setup
+  +2.2 ps and hold +1.1 ps at SS (both the transmit lanes at the top's pins;
+  -1.3 ps of hold after the fourth ECO), +8.9 and +3.5 ps at FF; clk_core
+  427.1 to 496.5 ps at SS (skew 69.4 ps) and 259.0 to 335.3 ps at FF
+  (76.3 ps); shift mode met (+14.4 ps hold at SS, +3.5 ps at FF).
+- ``scripts/check_layout.tcl``: utilization 54.1% at the start (FAIL, as
+  before), 55.4% at the end; SLVT 0.6%; channels PASS.
+- ``scripts/scan_shift.sh douai_age``: SCAN PASS, 20 chains shifted for
+  2,643 cycles.
+
 What it shows
 -------------
 
@@ -329,8 +394,10 @@ What it shows
   With a margin of 45 ps (fourth ECO) setup is met, +26.4 ps inside the top
   and +13.6 ps at the lanes, and hold with a margin of 10 ps is met in flat
   timing too (+3.3 ps at FF); slew is met on every pin.
-- The clock-pin slew left is a wire across a partition strip, which sizing
-  cannot shorten; the flow of commit ``c579b51`` moves such a driver to its
-  loads.
+- The clock-pin slew left after the fourth ECO was a wire across a partition
+  strip, which sizing cannot shorten; moving the driver to its loads (fifth
+  ECO) cleared those 8 pins, and one crossbar flop's clock pin came to
+  60.018 ps at TT on another leaf. Trimming the two earliest transmit lanes
+  of each channel with RVT port buffers brought flat timing to a pass.
 - The tree stage still hangs the bank spine on a far net; the ECO feeds it
   anew every time.
