@@ -20,7 +20,7 @@ that follows. Unless a row names a later run, they rest on the routed
 databases of the second partition route and the first top route, made with
 the flow of commit ``82f5254``, which the repeated sign-off runs read. The
 hand-off itself (``make handoff``, HANDOFF PASS, manifest at commit
-``b9e78ca``) was rebuilt from the partition's signed-off fourth route and the
+``7367bdd``) was rebuilt from the partition's signed-off fourth route and the
 top's fifth route after its fifth ECO; the lane tables, the power row and
 the open items below come from that hand-off and its sign-off run (run
 record on the top's fifth route), and the other rows were not all read again
@@ -378,10 +378,10 @@ slacks take the uncertainty off as well.
      - Setup, FF
      - Hold, FF
    * - ``tx_lanes`` at the top pins, 35 ps window
-     - +2.29 (ch. 0, lane 10)
-     - -1.31 (ch. 2, lane 31)
-     - +8.97 (ch. 1, lane 10)
-     - +11.24 (ch. 2, lane 31)
+     - +2.18 (ch. 0, lane 10)
+     - +1.10 (ch. 1, lane 17)
+     - +8.92 (ch. 0, lane 10)
+     - +13.48 (ch. 1, lane 17)
    * - ``tx_lanes`` of the partition alone, 32 ps window
      - +2.78 (lane 10)
      - +2.90 (lane 31)
@@ -394,16 +394,16 @@ slacks take the uncertainty off as well.
      - +125.40 (ch. 0, lane 65)
 
 All rows come from ``make handoff`` run on the top's fifth route after its
-fourth ECO and on the partition's signed-off fourth route
+fifth ECO and on the partition's signed-off fourth route
 (``lanes/summary.txt``; run record on the top's fifth route), with 8 ps of
 uncertainty on ``tx_clk`` on both sides, because a lane and the clock edge it
-is compared with come from the same ``clk_core`` edge. At SS two transmit
-lanes of each channel (lanes 31 and 35) miss the early side of the
-window by up to 1.31 ps in this flat report (1.45 ps after the ECO's earlier
-second round), where the top's own final report, timing the partitions by
-their views, reads the lanes at the top pins at +13.6 ps setup and +8.9 ps
-hold; the flat figures carry the shared 5% derates inside
-the partitions as well. Earlier: on the first top route, with 30 ps of setup
+is compared with come from the same ``clk_core`` edge. Every lane meets its
+window at both corners. Lanes 31 and 35 of each channel, the earliest, leave
+through RVT port buffers (the others LVT): after the fourth ECO, with LVT
+buffers throughout, they missed the early side by up to 1.31 ps at SS in this
+flat report. The top's own final report, timing the partitions by their
+views, reads the lanes at the top pins at +13.5 ps setup; the flat figures
+carry the shared 5% derates inside the partitions as well. Earlier: on the first top route, with 30 ps of setup
 uncertainty on ``tx_clk``, every transmit lane missed one side of its window
 at SS; the fourth top route put a matched BUFx4 port buffer on every lane and
 on ``tx_clk``, beside the strip's pins (run record on the top's fourth

@@ -379,6 +379,10 @@ Own checks on the same database:
   before), 55.4% at the end; SLVT 0.6%; channels PASS.
 - ``scripts/scan_shift.sh douai_age``: SCAN PASS, 20 chains shifted for
   2,643 cycles.
+- ``make handoff`` after the sign-off run (manifest at commit ``7367bdd``):
+  HANDOFF PASS; transmit lanes at the top pins +2.18 ps setup and +1.10 ps
+  hold at SS (worst of the four channels, lanes 10 and 17), +8.92 and
+  +13.48 ps at FF.
 
 What it shows
 -------------
