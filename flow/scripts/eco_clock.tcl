@@ -390,14 +390,20 @@ dict for {head lates} $refeed_heads {
   utl::info FLW 74 [format "%s branch %.1f ps late: fed from %s's net through %d repeaters, expected %.1f ps from the target" \
     $head_name $late [$driver getName] [llength $points] [expr {$expected - $clock_target}]]
 }
-# Clock pins over 60 ps at SS after the sizing above, whose driver's own output
-# is fast, are slow by the wire. After the fifth route's fourth ECO, 8 cfg_clk
-# pins of u_ring_node came to 72.6 ps at TT, on two leaves whose BUFx24 drivers
-# (12 ps at their outputs) stood at y = 173 um, across the top strip from their
-# flops at y = 193 to 198 um. Such a driver moves to the middle of its loads,
-# unless that falls on a macro; the clock then reaches it on its feed net, and
-# both nets keep no extracted wires. The move happens in the functional session,
-# whose legalisation places the driver (eco_repair.tcl leaves moved cells free).
+# Clock pins still over the sizing's 45 ps at SS after the sizing above, whose
+# driver's own output is fast, are slow by the wire. After the fifth route's
+# fourth ECO, 8 cfg_clk pins of u_ring_node came to 72.6 ps at TT, on two leaves
+# whose BUFx24 drivers (12 ps at their outputs) stood at y = 173 um, across the
+# top strip from their flops at y = 193 to 198 um. Such a driver moves to the
+# middle of its loads, unless that falls on a macro; the clock then reaches it on
+# its feed net, and both nets keep no extracted wires. The move happens in the
+# functional session, whose legalisation places the driver (eco_repair.tcl leaves
+# moved cells free). The rule first took pins over 60 ps at SS: after the fifth
+# ECO, u_bank_xbar/row_data_q[385] came to 60.018 ps at TT, its driver
+# clock_delay_1_519 sized from BUFx4 to BUFx10 (98.7 ps at SS before) and left
+# where it stood, 29 um from that flop, since on the first round's wires the
+# sizing had brought it under 60 ps at SS; the last route's wire then gave more.
+# Pins over the sizing's own target keep a margin for that re-route.
 set clock_moved 0
 if {$eco_round >= 2} {
   set slow_drivers [dict create]
@@ -406,7 +412,7 @@ if {$eco_round >= 2} {
       continue
     }
     set slew [get_property $clock_pin slew_max]
-    if {$slew <= 60.0} {
+    if {$slew <= 45.0} {
       continue
     }
     set driver [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst]
@@ -454,13 +460,87 @@ if {$eco_round >= 2} {
   }
 }
 
+# A driver whose loads' middle is where it stands, but one of whose loads lies far
+# from the rest, is not helped by a move. After the fifth ECO, clock_delay_1_519
+# (BUFx10, 34.6 ps at its output at SS) drove six crossbar flops within 10 um and
+# u_bank_xbar/row_data_q[385] 29 um to the west: 34.6 ps at the six, 66.6 ps at
+# SS and 60.018 ps at TT at the far one, its wire's own share about 56 ps at
+# either corner, which no larger driver removes. In the second round, the clock
+# pins of an unmoved driver that stay over 45 ps at SS and exceed its output's
+# slew by half again are slow by their own wire: they go to a copy of the driver,
+# of the same cell so that their stage delay stays, placed at their middle and
+# fed from the driver's input net. The balance below then treats the copy as a
+# leaf of its own. Both old nets keep no extracted wires.
+set clock_split 0
+if {$eco_round >= 2} {
+  dict for {driver slew} $slow_drivers {
+    if {[dict exists $::eco_moved [$driver getName]] || [$driver isDoNotTouch]
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set output_slew [get_property [get_pins [$driver getName]/Y] slew_max]
+    set far {}
+    set loads 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$driver getName]/Y]]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      incr loads
+      set pin_slew [get_property $pin slew_max]
+      if {$pin_slew > 45.0 && $pin_slew > 1.5 * $output_slew} {
+        lappend far [sta::sta_to_db_pin $pin]
+      }
+    }
+    if {[llength $far] == 0 || [llength $far] == $loads} {
+      utl::info FLW 83 [format "%s: clock pins at %.1f ps, %.1f ps at its output, %d of its %d loads far; not split" \
+        [$driver getName] $slew $output_slew [llength $far] $loads]
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $far {
+      set box [[$load getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {round($sum_x / [llength $far])}]
+    set y [expr {round($sum_y / [llength $far])}]
+    if {[inside_macro $x $y]} {
+      utl::info FLW 84 [format "%s: its far loads' middle on a macro; not split" [$driver getName]]
+      continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    set output [[$driver findITerm Y] getNet]
+    set name [$driver getName]_split
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $feed
+    set copy_output [odb::dbNet_create $block ${name}_out]
+    $copy_output setSigType CLOCK
+    [$copy findITerm Y] connect $copy_output
+    foreach load $far {
+      $load disconnect
+      $load connect $copy_output
+    }
+    foreach net [list $feed $output] {
+      if {[lsearch -exact $refeed_nets [$net getName]] < 0} {
+        lappend refeed_nets [$net getName]
+      }
+    }
+    utl::info FLW 85 [format "%s: %d of its %d loads over 45 ps at SS (%.1f ps at its output) moved to a copy at their middle (%.1f, %.1f)" \
+      [$driver getName] [llength $far] $loads $output_slew [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr clock_split
+  }
+}
+
 # The re-fed branches from their new placement. The net that a head left and the
 # net that a chain joins keep no extracted wires: on the fifth route's second ECO
 # the spine's old feed net was read with its wire to the destroyed head, and the
 # leaves below that net, balanced on it, came 90 to 125 ps early once routed
 # (-69.8 ps of setup at SS on the crossbar's read data). Everything is then
 # measured again.
-if {$refeeds > 0 || $clock_moved > 0} {
+if {$refeeds > 0 || $clock_moved > 0 || $clock_split > 0} {
   set clock_spef $build_dir/$level/5_3_eco_clock.spef
   spef_without $spef $clock_spef $refeed_nets
   read_clock_parasitics
