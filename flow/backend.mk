@@ -1,6 +1,9 @@
 # Physical flow from placement to GDS, partition views and sign-off
 
+# Threads of the detailed router at each level, pinned as FLOW_THREADS is (flow.mk)
 ROUTE_THREADS ?= 8
+douai_age_ROUTE_THREADS ?= 12
+route_threads = $(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS))
 SIGNOFF_THREADS ?= 8
 BACKEND_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BACKEND_CORNERS := slow fast
@@ -14,7 +17,7 @@ define backend_reports
 	  for corner in $(BACKEND_CORNERS); do \
 	    echo "$(1): $(2) timing $$mode $$corner"; \
 	    env $(call flow_env,$(1)) STAGE=$(2) MODE=$$mode CORNERS=$$corner \
-	      openroad -no_init -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/timing.tcl \
+	      openroad -no_init -threads $(call flow_threads,$(1)) -exit $(FLOW_SCRIPTS)/timing.tcl \
 	      > $(FLOW_BUILD)/$(1)/logs/$(2)_$${mode}_$${corner}.log 2>&1 \
 	      || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/$(2)_$${mode}_$${corner}.log; exit 1; }; \
 	  done; \
@@ -56,14 +59,14 @@ $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
 $(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/grt.stamp
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/grt.tcl,,5_1_grt)
 $(FLOW_BUILD)/$(1)/5_2_route.odb: $(FLOW_BUILD)/$(1)/route.stamp
-	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/route.tcl,ROUTE_THREADS=$(ROUTE_THREADS),5_2_route)
+	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/route.tcl,ROUTE_THREADS=$(call route_threads,$(1)),5_2_route)
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=func ECO_INPUT=$(FLOW_BUILD)/$(1)/5_2_route.odb,5_3_eco_func)
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=shift ECO_INPUT=$(FLOW_BUILD)/$(1)/5_3_eco_func.odb,5_3_eco_shift)
-	$(if $(filter $(FLOW_TOP),$(1)),$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTED=$(FLOW_BUILD)/$(1)/5_4_eco_routed.odb,5_4_eco_routed))
+	$(if $(filter $(FLOW_TOP),$(1)),$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,ROUTE_THREADS=$(call route_threads,$(1)) ECO_ROUTED=$(FLOW_BUILD)/$(1)/5_4_eco_routed.odb,5_4_eco_routed))
 	$(if $(filter $(FLOW_TOP),$(1)),$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=func ECO_ROUND=2 ECO_INPUT=$(FLOW_BUILD)/$(1)/5_4_eco_routed.odb,5_5_eco2_func))
 	$(if $(filter $(FLOW_TOP),$(1)),$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=shift ECO_ROUND=2 ECO_INPUT=$(FLOW_BUILD)/$(1)/5_3_eco_func.odb,5_5_eco2_shift))
-	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS),6_eco)
+	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,ROUTE_THREADS=$(call route_threads,$(1)),6_eco)
 	$$(call backend_reports,$(1),6_final)
 $(FLOW_BUILD)/$(1)/6_final.def: $(FLOW_BUILD)/$(1)/6_final.odb
 

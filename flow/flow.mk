@@ -4,7 +4,14 @@ FLOW_LEVELS := age_channel douai_age
 FLOW_PARTITION := age_channel
 FLOW_TOP := douai_age
 ORFS_HOME ?= /opt/orfs/flow
+# Threads of each level's openroad sessions, pinned, since placement, the tree
+# and the detailed router give other results at other counts. The partition's
+# signed-off stages ran at 4, the top's from its floorplan on at 8 (its
+# detailed routes at 12, ROUTE_THREADS in backend.mk). Synthesis takes
+# FLOW_THREADS at both levels.
 FLOW_THREADS ?= 4
+douai_age_FLOW_THREADS ?= 8
+flow_threads = $(or $($(1)_FLOW_THREADS),$(FLOW_THREADS))
 FLOW_RTL_DIR ?= rtl
 FLOW_SDC_DIR ?= flow/constraints
 
@@ -34,7 +41,7 @@ define flow_openroad
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "$(1): $(notdir $(2))"
 	@start=$$(date +%s); \
-	env $(call flow_env,$(1)) $(3) openroad -no_init -threads $(FLOW_THREADS) -exit \
+	env $(call flow_env,$(1)) $(3) openroad -no_init -threads $(call flow_threads,$(1)) -exit \
 	  $(2) > $(FLOW_BUILD)/$(1)/logs/$(4).log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/$(4).log; rm -f $@; exit 1; }; \
 	echo "elapsed $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/$(4).log
