@@ -677,7 +677,14 @@ balances again on the extracted wires of the first round's route, and there
 also sizes up the drivers of flops whose clock pins pass 60 ps at SS, and
 moves such a driver to the middle of its loads where its own output is fast
 and the wire sets the pins' slew (from commit ``c579b51``; a ``cfg_clk`` leaf stood across the top
-strip from its flops after the fifth route's fourth ECO: 72.6 ps at TT). Each
+strip from its flops after the fifth route's fourth ECO: 72.6 ps at TT).
+From commit ``a7ae4bd`` the second round takes pins over the sizing's
+target of 45 ps at SS, and where the driver already stands at its loads'
+middle, it gives the pins over 45 ps whose slew is more than half again its
+own output's to a copy of the driver, of the same cell, placed at their
+middle and fed from the driver's input net; the balance then treats the copy
+as a leaf (after the fifth ECO a crossbar flop 29 um from its driver, a
+delay buffer among six nearer loads, came to 60.018 ps at TT). Each
 round repairs setup to a margin of 45 ps and hold to 10 ps, since its
 detailed route routes every net again: on the fifth route the paths at the
 margin came out 19 to 33 ps slower than the round's estimates (run record on

@@ -146,8 +146,11 @@ record on the partition from a clean checkout): SIGNOFF PASS with 28 checks,
 the scan shift, layout and flat timing checks passing, and a final DEF and
 netlist identical to the fourth route's. ``signoff run
 signoff/age_channel.toml --release`` on that clean build also ended in
-SIGNOFF PASS (28 checks, 20 min). The release is not cut yet: ``make
-handoff`` writes both levels' views together and waits for the top.
+SIGNOFF PASS (28 checks, 20 min). ``make -k signoff`` from a fresh clone of
+``41a4b80`` on an empty build passed the partition's part again with the
+same figures (run record on both levels from a clean checkout). The release
+is not cut yet: ``make handoff`` writes both levels' views together and
+waits for the top.
 
 .. list-table::
    :header-rows: 1
