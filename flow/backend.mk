@@ -60,14 +60,25 @@ $(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/grt.stamp
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/grt.tcl,,5_1_grt)
 $(FLOW_BUILD)/$(1)/5_2_route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/route.tcl,ROUTE_THREADS=$(call route_threads,$(1)),5_2_route)
+ifeq ($(1),$(FLOW_TOP))
+# The top's ECO runs in two rounds, each ending in a saved database, so that a
+# stopped run goes on from the first round's route; the commands are the same.
+$(FLOW_BUILD)/$(1)/5_4_eco_routed.odb: $(FLOW_BUILD)/$(1)/eco.stamp
+	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=func ECO_INPUT=$(FLOW_BUILD)/$(1)/5_2_route.odb,5_3_eco_func)
+	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=shift ECO_INPUT=$(FLOW_BUILD)/$(1)/5_3_eco_func.odb,5_3_eco_shift)
+	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,ROUTE_THREADS=$(call route_threads,$(1)) ECO_ROUTED=$(FLOW_BUILD)/$(1)/5_4_eco_routed.odb,5_4_eco_routed)
+$(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/5_4_eco_routed.odb
+	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=func ECO_ROUND=2 ECO_INPUT=$(FLOW_BUILD)/$(1)/5_4_eco_routed.odb,5_5_eco2_func)
+	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=shift ECO_ROUND=2 ECO_INPUT=$(FLOW_BUILD)/$(1)/5_3_eco_func.odb,5_5_eco2_shift)
+	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,ROUTE_THREADS=$(call route_threads,$(1)),6_eco)
+	$$(call backend_reports,$(1),6_final)
+else
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=func ECO_INPUT=$(FLOW_BUILD)/$(1)/5_2_route.odb,5_3_eco_func)
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=shift ECO_INPUT=$(FLOW_BUILD)/$(1)/5_3_eco_func.odb,5_3_eco_shift)
-	$(if $(filter $(FLOW_TOP),$(1)),$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,ROUTE_THREADS=$(call route_threads,$(1)) ECO_ROUTED=$(FLOW_BUILD)/$(1)/5_4_eco_routed.odb,5_4_eco_routed))
-	$(if $(filter $(FLOW_TOP),$(1)),$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=func ECO_ROUND=2 ECO_INPUT=$(FLOW_BUILD)/$(1)/5_4_eco_routed.odb,5_5_eco2_func))
-	$(if $(filter $(FLOW_TOP),$(1)),$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco_repair.tcl,MODE=shift ECO_ROUND=2 ECO_INPUT=$(FLOW_BUILD)/$(1)/5_3_eco_func.odb,5_5_eco2_shift))
 	$$(call flow_openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,ROUTE_THREADS=$(call route_threads,$(1)),6_eco)
 	$$(call backend_reports,$(1),6_final)
+endif
 $(FLOW_BUILD)/$(1)/6_final.def: $(FLOW_BUILD)/$(1)/6_final.odb
 
 # GDS with the cells kept as instances, and the layout picture

@@ -85,3 +85,8 @@ after the detailed route is recorded here. The ECO of this flow (commit
 ``a7ae4bd``, the second round's copy of a clock driver for its far loads)
 has had no sign-off run, and ``make signoff`` has still not been run to its
 end from a clean checkout.
+
+Since a stopped run began the ECO again from its first round, the top's ECO
+now has a make target for each round (``5_4_eco_routed.odb``, then
+``6_final.odb``) with the same commands and inputs; a ``make`` that is
+stopped in the second round goes on from the first round's route.
