@@ -283,7 +283,7 @@ lines.
      - ``douai_age-route5.rst``
    * - both levels from a clean checkout (``make -k -j2 signoff``, commit ``41a4b80``, empty build)
      - ``age_channel``, ``douai_age``
-     - partition: GDS, SIGNOFF PASS; top: detailed route (run not ended)
+     - partition: GDS, SIGNOFF PASS; top: ECO's second round, last route (run not ended)
      - partition +2.8 (lanes, SS); top -182.5 after global route with repair
      - top -2,198.9 (global route)
      - partition +2.9 (lanes, SS); top -87.2 (global route)

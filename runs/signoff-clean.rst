@@ -80,8 +80,20 @@ run, the own checks and the hand-off) takes about four more hours, and the
 whole target about nine and a half hours from an empty build on this
 machine, longer than one working session here.
 
-When this record was written the run was in the ECO's first round; nothing
-after the detailed route is recorded here. The ECO of this flow (commit
+The ECO's first round (functional repair 437 s, shift 211 s, detailed route
+3,401 s) ended with no marker. Its second round, the first from committed
+files with the driver copy of commit ``a7ae4bd``, printed::
+
+    clkbuf_4_11__f_cfg_clk: clock pins at 59.5 ps, 18.3 ps at its output; moved from (256.0, 173.1) to the middle of its 11 loads (251.8, 194.8)
+    clkbuf_4_10__f_cfg_clk: clock pins at 75.8 ps, 18.7 ps at its output; moved from (253.9, 173.3) to the middle of its 9 loads (252.9, 192.9)
+    clock_delay_1_519: 1 of its 7 loads over 45 ps at SS (35.8 ps at its output) moved to a copy at their middle (169.0, 72.5)
+    662 leaves of the top's flops: 30 delay buffers added, 123 taken out
+    after the clock balance: top flops 429.3 to 457.3 ps, mean 439.8
+
+``clock_delay_1_519`` drives ``u_bank_xbar/row_data_q[385]``, the pin at
+60.018 ps in the last recorded sign-off run. The last route of that round
+started at about 14:30, and this record ends there: the final reports, the
+GDS, the sign-off run and the own checks of the top were not reached. The ECO of this flow (commit
 ``a7ae4bd``, the second round's copy of a clock driver for its far loads)
 has had no sign-off run, and ``make signoff`` has still not been run to its
 end from a clean checkout.
