@@ -29,7 +29,7 @@ lint:
 fourstate:
 	scripts/fourstate.sh
 
-# The sign-off command's function checks, as CI runs them
+# The sign-off command's bench checks
 bench:
 	signoff run signoff/douai_age.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 

@@ -15,16 +15,11 @@ budgets are derived in the plan. These notes give what the chip needs to
 place, connect, clock and time the block.
 
 The design is not signed off (see Open items). Every figure below names its
-run in the last column of its table, by one of the names in the table
-that follows. Unless a row names a later run, they rest on the routed
-databases of the second partition route and the first top route, made with
-the flow of commit ``82f5254``, which the repeated sign-off runs read. The
-hand-off itself (``make handoff``, HANDOFF PASS, manifest at commit
-``7367bdd``) was rebuilt from the partition's signed-off fourth route and the
-top's fifth route after its fifth ECO; the lane tables, the power row and
-the open items below come from that hand-off and its sign-off run (run
-record on the top's fifth route), and the other rows were not all read again
-from it.
+run in the last column of its table, by one of the names in the table that
+follows. They come from release 1.0: one ``make -k signoff`` from a clean
+checkout, which built the partition, its views and the top, ran the
+sign-off command on each level and the own checks, and then ``make
+handoff`` (run record on both levels from a clean checkout).
 
 .. list-table::
    :header-rows: 1
@@ -35,31 +30,25 @@ from it.
      - Notes
    * - hand-off
      - ``make handoff``
-     - views, pins, timing arcs and the lane report in ``build/handoff``
+     - views, pins, timing arcs (read at 11.52 fF, an index of the views'
+       tables) and the lane report in ``build/handoff``
    * - sign-off top
-     - ``signoff run signoff/douai_age.toml``, the repeated run on the first
-       top route, recorded in commit ``c069e01``
-     - power, IR drop, mean clock arrival, DRC, LVS (run record on the first
-       full sign-off runs)
+     - ``signoff run signoff/douai_age.toml -j 8 --record`` on the release
+       run's top database, recorded in ``runs/signoff.csv``
+     - power, IR drop, mean clock arrival, clock-pin slew, DRC, LVS, routing
    * - sign-off partition
-     - ``signoff run signoff/age_channel.toml``, the repeated run on the
-       second partition route, recorded in commit ``cc1bf6b`` (SIGNOFF OPEN)
-     - same, for ``age_channel``; the partition's signed-off run on its third
-       route has a run record of its own (partition sign-off)
-   * - sign-off top, fifth route
-     - ``signoff run signoff/douai_age.toml -j 11 --record`` on the top's fifth
-       route after its fifth ECO, recorded in ``runs/signoff.csv``
-     - the database behind the hand-off (run record on the top's fifth route)
+     - ``signoff run signoff/age_channel.toml -j 8`` inside the release run
+       (SIGNOFF PASS)
+     - same, for ``age_channel``
    * - flat timing
-     - ``scripts/flat_timing.sh douai_age``
+     - ``scripts/flat_timing.sh douai_age`` in the release run
      - clock insertion and skew across the hierarchy
    * - layout check
-     - ``scripts/check_layout.tcl`` on the top's fifth route after its fifth
-       ECO
+     - ``scripts/check_layout.tcl`` in the release run
      - utilization, SLVT share and channels
    * - scan shift
-     - ``scripts/scan_shift.sh douai_age`` on the final netlists of the first
-       top route
+     - ``scripts/scan_shift.sh douai_age`` in the release run, on the final
+       netlists
      - chain lengths
 
 Hand-off files
@@ -122,13 +111,13 @@ Outline and layers
      - 489.078 x 16.200 um, placed 4 um in from the west and east edges
      - hand-off (abstract)
    * - Layers used by the block
-     - M1 to M7 by design, and M8 on 269 nets (an open item)
+     - M1 to M7, no wire above M7
      - sign-off top (``routing``)
    * - Layers obstructed in the abstract
-     - M1 to M8 and the threshold-voltage implant layers, whole outline
+     - M1 to M7 and the threshold-voltage implant layers, whole outline
      - hand-off (abstract)
    * - Layers left to the chip
-     - M9 and the pad layer over the block; M8 once the open item is closed
+     - M8, M9 and the pad layer over the block
      - hand-off (abstract)
 
 Pins
@@ -218,37 +207,31 @@ own M6 supply pins are joined to these straps inside the block.
      - Value
      - Run
    * - ``VDD`` pins
-     - 46 full-height M7 straps 0.544 um wide at x = 2.638 + 10.8 k um, and
+     - 47 full-height M7 straps 0.544 um wide, at x = 2.638 + 10.8 k um and
+       at x = 248.619, and
        4 shorter pieces at the west and east edges beside the strips and over
        the banks
      - hand-off (abstract)
    * - ``VSS`` pins
-     - 46 full-height M7 straps 0.544 um wide at x = 1.998 + 10.8 k um, and
+     - 47 full-height M7 straps 0.544 um wide, at x = 1.998 + 10.8 k um and
+       at x = 247.979, and
        3 shorter pieces in the same places
      - hand-off (abstract)
    * - Power on the workload, TT
-     - 169.2 mW, of which 148.3 mW in the macros: the four partitions at
-       14.95 mW each, from the partition's run on its second route, and the
-       twelve memories (an estimate, typical view only). That leaves 88.5 mW
-       to the memories, against the 52 mW that the requirements' 3 and 5 mW a
-       macro add up to; the run's report does not break the memories' share
-       down further. The signed-off partition reads 14.93 mW (run record on
-       the partition sign-off), the top's fourth route 175.1 mW (run
-       record on the top's fourth route), its fifth route after the ECO's
-       earlier second round 178.0 mW, 147.0 mW of it in the macros, and
-       after its fourth ECO 177.9 mW (both in the run record on the top's
-       fifth route).
+     - 177.9 mW, of which 147.0 mW in the macros: the four partitions at
+       14.93 mW each (partition's own sign-off run) and the twelve memories
+       (an estimate, typical view only). That leaves 87.3 mW to the
+       memories, against the 52 mW that the requirements' 3 and 5 mW a macro
+       add up to; the run's report does not break the memories' share down
+       further.
      - sign-off top (``power``)
    * - Static drop inside a partition
-     - 0.62% (4.4 mV), share 1.0%
+     - 0.38% on ``VDD`` (2.68 mV) and on ``VSS``, at the transmit clock
+       root, share 1.0%
      - sign-off partition (``ir``)
    * - Static drop at the top, partitions' power included
-     - 2.98% on ``VDD`` (20.9 mV), 2.53% on ``VSS`` (17.7 mV), share 2.0%,
-       worst in ``u_ch3`` at x = 249 um, on the first top route; 0.69% on
-       ``VDD`` (4.84 mV) and 0.68% on ``VSS``, at ``u_store2``, on the fifth
-       route after the ECO's earlier second round and again after its fourth
-       ECO (run record on the top's fifth route), which leaves the chip 1.3
-       points of the top's 2.0% share
+     - 0.69% on ``VDD`` (4.84 mV) and 0.68% on ``VSS`` (4.73 mV), at
+       ``u_store2``, share 2.0%
      - sign-off top (``ir``)
 
 The requirements give each rail 3% of static drop inside the block, which the
@@ -258,10 +241,8 @@ of the ``VDD`` and ``VSS`` pin shapes. The chip's grid must therefore meet the b
 strap along its length, with M8 straps and V7 vias on a pitch fine enough
 that the chip's own drop along the straps stays small. Whatever the chip's
 grid drops before the block's pins comes on top of the block's 3% and must be
-budgeted by the chip. At the top the block's share was exceeded on the first
-top route; on the fifth route, behind the hand-off, the top drops 0.69% and
-the signed-off partition 0.38% (run record on the fourth partition route),
-so 1.9 points of the block's 3% are unused.
+budgeted by the chip. The top drops 0.69% and the partition 0.38%, so 1.9
+points of the block's 3% are unused.
 
 Clocks
 ------
@@ -288,8 +269,7 @@ Clocks
      - east, M4
      - ``clk_core`` as it reaches the transmit flops of ``u_chc``, forwarded
        to the downstream tile
-     - 8 ps setup and hold (30 and 8 ps in the constraints of the hand-off
-       run)
+     - 8 ps setup and hold
    * - ``cfg_clk``
      - north, M5, 100 MHz
      - register ring node and the configuration crossing, asynchronous
@@ -309,36 +289,36 @@ What the block presents at its clock pins:
      - FF
      - Run
    * - ``clk_core`` pin to register and memory clock pins
-     - 339.4 to 450.7
-     - 210.9 to 298.1
+     - 427.1 to 496.5
+     - 258.9 to 335.3
      - flat timing
    * - ``clk_core`` skew across the hierarchy (limit 100)
-     - 111.3
-     - 87.2
+     - 69.4
+     - 76.3
      - flat timing
    * - Mean ``clk_core`` arrival at the top's registers
-     - 336.0
-     - 210.7
+     - 409.3
+     - 252.6
      - sign-off top
    * - ``rx_clk[c]`` pin to capture flops
-     - 206.9 to 230.2
-     - 126.0 to 145.6
+     - 200.1 to 222.4
+     - 119.3 to 139.9
      - flat timing
    * - ``rx_clk[c]`` skew (limit 80)
-     - 22.5
-     - 18.6
+     - 21.5
+     - 19.5
      - flat timing
    * - ``clk_core`` to ``tx_clk[c]``, rising edge, 11.5 fF
-     - 447.2 to 451.6
-     - 295.8 to 300.7
+     - 507.1 to 535.2
+     - 334.6 to 350.1
      - hand-off (top view)
    * - ``clk_core`` to ``tx_clk[c]``, falling edge, 11.5 fF
-     - 468.9 to 473.2
-     - 309.1 to 314.0
+     - 529.5 to 560.9
+     - 357.0 to 372.6
      - hand-off (top view)
    * - ``clk_core`` falling edge to ``tx_lanes``, 11.5 fF
-     - 448.9 to 466.7
-     - 294.7 to 310.3
+     - 520.6 to 571.1
+     - 352.6 to 381.2
      - hand-off (top view)
 
 The windows at the pins are those of the requirements. An upstream tile must
@@ -346,14 +326,14 @@ present ``rx_lanes`` valid from 250 ps before to 250 ps after each rising edge
 of ``rx_clk[c]`` at this block's west pins. This block presents every
 ``tx_lanes`` change within 35 ps of the falling edge of ``tx_clk[c]`` at its
 east pins, at SS and FF. The downstream tile captures on the rising edge of
-that clock. In channel 0, ``tx_clk`` falls 21.6 ps (SS) or 13.3 ps (FF)
-later after ``clk_core`` than it rises, so its high phase is that much longer
-than half a period. At SS the lanes are then stable from 443.4 ps before to
-486.6 ps after each rising edge of ``tx_clk`` at the east pins. Against the
-next tile's 250 ps window, the link between the tiles may delay a lane
-relative to its clock by up to 193.4 ps, or advance it by up to 236.6 ps
-(201.7 and 228.3 ps at FF), less the chip's own jitter and the duty-cycle
-error of ``clk_core``.
+that clock. ``tx_clk`` falls 22.5 to 26.7 ps (SS, channel 0 to channel 3)
+or 21.8 to 22.5 ps (FF) later after ``clk_core`` than it rises, so its high
+phase is that much longer than half a period. At SS the lanes are then
+stable from at least 438.3 ps before to 487.5 ps after each rising edge of
+``tx_clk`` at the east pins. Against the next tile's 250 ps window, the link
+between the tiles may delay a lane relative to its clock by up to 188.3 ps,
+or advance it by up to 237.5 ps (192.5 and 236.8 ps at FF), less the chip's
+own jitter and the duty-cycle error of ``clk_core``.
 
 Lanes
 -----
@@ -378,10 +358,10 @@ slacks take the uncertainty off as well.
      - Setup, FF
      - Hold, FF
    * - ``tx_lanes`` at the top pins, 35 ps window
-     - +2.18 (ch. 0, lane 10)
-     - +1.10 (ch. 1, lane 17)
-     - +8.92 (ch. 0, lane 10)
-     - +13.48 (ch. 1, lane 17)
+     - +2.15 (ch. 0, lane 10)
+     - +0.87 (ch. 1, lane 17)
+     - +8.87 (ch. 1, lane 10)
+     - +13.34 (ch. 1, lane 17)
    * - ``tx_lanes`` of the partition alone, 32 ps window
      - +2.78 (lane 10)
      - +2.90 (lane 31)
@@ -393,21 +373,15 @@ slacks take the uncertainty off as well.
      - +276.33 (ch. 3, lane 9)
      - +125.40 (ch. 0, lane 65)
 
-All rows come from ``make handoff`` run on the top's fifth route after its
-fifth ECO and on the partition's signed-off fourth route
-(``lanes/summary.txt``; run record on the top's fifth route), with 8 ps of
-uncertainty on ``tx_clk`` on both sides, because a lane and the clock edge it
-is compared with come from the same ``clk_core`` edge. Every lane meets its
-window at both corners. Lanes 31 and 35 of each channel, the earliest, leave
-through RVT port buffers (the others LVT): after the fourth ECO, with LVT
-buffers throughout, they missed the early side by up to 1.31 ps at SS in this
-flat report. The top's own final report, timing the partitions by their
-views, reads the lanes at the top pins at +13.5 ps setup; the flat figures
-carry the shared 5% derates inside the partitions as well. Earlier: on the first top route, with 30 ps of setup
-uncertainty on ``tx_clk``, every transmit lane missed one side of its window
-at SS; the fourth top route put a matched BUFx4 port buffer on every lane and
-on ``tx_clk``, beside the strip's pins (run record on the top's fourth
-route).
+All rows come from the hand-off of release 1.0 (``lanes/summary.txt``), with
+8 ps of uncertainty on ``tx_clk`` on both sides, because a lane and the
+clock edge it is compared with come from the same ``clk_core`` edge. Every
+lane meets its window at both corners. Lanes 31 and 35 of each channel, the
+earliest, leave through RVT port buffers (the others LVT), which moves them
+off the early side of the window at the top's pins. The top's own final
+report, timing the partitions by their views, reads the lanes at the top
+pins at +13.5 ps setup; the flat figures carry the shared 5% derates inside
+the partitions as well.
 
 Resets
 ------
@@ -451,8 +425,9 @@ The budgets are those of the requirements at the top pins. Budgets on
 ``clk_core`` and ``cfg_clk`` ports count from the mean arrival of that clock
 at the block's own registers, not from the clock pin. In the hand-off SDC that
 arrival is taken at one register nearest the mean at the slow corner
-(``u_loader/u_encoder/scale[6]`` for ``clk_core`` and
-``u_ring_node/rr_out_data[3]`` for ``cfg_clk``), named as the reference pin.
+(``u_loader/u_encoder/g_convert[2].u_convert/part_q[3]`` for ``clk_core``
+and ``u_ring_node/mirror_base_q[3]`` for ``cfg_clk``), named as the reference
+pin.
 The chip's registers on the far side of these ports must be clocked at that
 latency, or the chip must time the ports with the block's views instead,
 whose arcs count from the clock pins.
@@ -511,32 +486,32 @@ views give the block's own part of that path:
      - FF
      - Run
    * - ``clk_core`` to ``rx_credit``
-     - 535.6 to 608.1
-     - 332.4 to 361.3
+     - 623.5 to 676.1
+     - 376.1 to 400.5
      - hand-off (top view)
    * - ``tx_credit`` setup to ``clk_core``
-     - -123.9 to -33.3
-     - -115.3 to -72.3
+     - -178.0 to -87.5
+     - -156.6 to -109.8
      - hand-off (top view)
    * - ``tx_credit`` hold to ``clk_core``
-     - 151.7 to 218.6
-     - 137.0 to 165.4
+     - 208.0 to 280.4
+     - 172.8 to 207.0
      - hand-off (top view)
    * - ``rx_lanes`` setup to ``rx_clk[c]``
-     - -118.9 to -81.6
-     - -88.8 to -66.8
+     - -110.8 to -73.6
+     - -82.0 to -56.6
      - hand-off (top view)
    * - ``rx_lanes`` hold to ``rx_clk[c]``
-     - 108.4 to 149.4
-     - 80.2 to 108.2
+     - 96.1 to 141.8
+     - 69.2 to 101.8
      - hand-off (top view)
 
 With both tiles' ``clk_core`` pins on the same edge, a credit code leaves one
-tile at most 608.1 ps after the edge at SS and must reach the next tile's pin
-33.3 ps after the following edge, which leaves the link and the skew between
-the two tiles' clocks about 395 ps at SS, after the 30 ps uncertainty. On
-the hold side the code changes no earlier than 332.4 ps after the edge at FF
-and must hold for 165.4 ps, which leaves about 159 ps after the 8 ps
+tile at most 676.1 ps after the edge at SS and must reach the next tile's pin
+87.5 ps after the following edge, which leaves the link and the skew between
+the two tiles' clocks about 381 ps at SS, after the 30 ps uncertainty. On
+the hold side the code changes no earlier than 376.1 ps after the edge at FF
+and must hold for 207.0 ps, which leaves about 161 ps after the 8 ps
 uncertainty.
 
 Scan
@@ -557,9 +532,14 @@ inverts, and a chain with an odd number of flops delivers its input inverted.
      - Flops
      - Inverted
      - Run
-   * - ``4c`` and ``4c + 1`` (in ``u_chc``)
+   * - ``4c`` (in ``u_chc``)
      - ``clk_core``, rising
-     - 1,541 each
+     - 1,542
+     - no
+     - scan shift
+   * - ``4c + 1`` (in ``u_chc``)
+     - ``clk_core``, rising
+     - 1,541
      - yes
      - scan shift
    * - ``4c + 2`` (in ``u_chc``)
@@ -574,8 +554,8 @@ inverts, and a chain with an odd number of flops delivers its input inverted.
      - scan shift
    * - 16, 17, 18 (top)
      - ``clk_core``, rising
-     - 2,030, 2,030, 2,028
-     - no
+     - 2,611 each
+     - yes
      - scan shift
    * - 19 (top)
      - ``cfg_clk``, rising
@@ -583,12 +563,10 @@ inverts, and a chain with an odd number of flops delivers its input inverted.
      - no
      - scan shift
 
-On the first top route the longest chain needs 2,030 shifts, 20.3 us at
-100 MHz. The top synthesized again for its tree on the routed partition's
-views has 7,468 flops on its four chains, against 6,240 on the first route
-(run record on that tree), so the top's chain lengths will change. The
-falling-edge chains (3, 7, 11 and 15) hold the transmit launch flops and their ports count
-from the falling edge of ``clk_core``.
+The longest chain needs 2,611 shifts, 26.1 us at 100 MHz. The top's own
+four chains hold 7,985 flops. The falling-edge chains (3, 7, 11 and 15) hold
+the transmit launch flops, and their ports count from the falling edge of
+``clk_core``.
 
 Memories
 --------
@@ -622,22 +600,18 @@ both macros by 10% at every corner: the delays by 0.90 and 1.10 and the setup
 and hold checks by 1.10. The 218 ps clock-to-output of the views is therefore
 timed as 240 ps late, and the 50 ps setup and hold as 55 ps. The requirements
 assume 3 mW for each 256x64 and 5 mW for each 256x128 macro. The memories'
-clock pins hang on the top's ``clk_core`` register tree, and the latest
-register or memory clock pin across the hierarchy is that of ``u_bank5``
-(flat timing).
+clock pins hang on the top's ``clk_core`` register tree. The ECO balances
+them to the top's flops, and the latest ``clk_core`` pin across the
+hierarchy is a register of ``u_ch1`` (496.5 ps at SS, flat timing).
 
 Open items
 ----------
 
-These are open in the databases behind the hand-off (the top's fifth route
-after its fifth ECO, on the partition's signed-off fourth route), and the
-chip inherits them until the next release. Each stands in the sign-off open
-items list except where the last column says otherwise. On that route the
-top's setup, hold, slew, static drop, DRC, LVS and routing pass its sign-off,
-and flat timing across the hierarchy passes, the transmit lanes included;
-the first top route's misses (setup -527.8 ps, 877 slew pins, 2.98% drop,
-wires on M8, DRC and LVS markers) are closed, each in the run record that
-closed it.
+These are open in the databases behind the hand-off of release 1.0, and the
+chip inherits them until the next release. Only the first two stand in the
+sign-off open items list. The top's setup, hold, slew, clock-pin slew,
+static drop, DRC, LVS and routing pass its sign-off, and flat timing across
+the hierarchy passes, the transmit lanes included.
 
 .. list-table::
    :header-rows: 1
@@ -646,13 +620,9 @@ closed it.
    * - Item
      - Figure
      - Run
-   * - Clock-pin slew at TT
-     - 1 of 7,985 clock pins over 60 ps, 60.018 ps at
-       ``u_bank_xbar/row_data_q[385]`` on ``clk_core``
-     - sign-off top, fifth route
    * - Size
      - 50,372 cells of the top's own logic against at most 42,000
-     - sign-off top, fifth route
+     - sign-off top
    * - Utilization at the start
      - 54.1% against the outline's 52% +/- 2
      - layout check
@@ -660,18 +630,16 @@ closed it.
      - the partition's functional constraints still count ``scan_in[2]``
        from ``clk_core``'s mean arrival, where the top's count it from
        ``rx_clk``; in shift mode each receive chain's scan input needs hold
-       buffers at the top, with no lock-up latch at the chain's head; not in
-       the sign-off open items
+       buffers at the top, with no lock-up latch at the chain's head
      - sign-off partition and top (pass)
    * - Pin order of the ring links
-     - the west and east pins of a channel are in different orders (Pins);
-       not in the sign-off open items
+     - the west and east pins of a channel are in different orders (Pins)
      - hand-off (abstract)
    * - Reference registers of the port budgets
      - fixed at the slow corner in the hand-off SDC, where sign-off takes the
-       register nearest the mean at each corner; not in the sign-off open items
+       register nearest the mean at each corner
      - hand-off (SDC)
    * - Memories
      - typical-only views and no layout; timing and power through them are
-       estimates; not in the sign-off open items
+       estimates
      - sign-off top (``power``, ``drc``, ``lvs`` notes)

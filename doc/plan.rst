@@ -521,9 +521,9 @@ partition pin and the top pin, which is at most 100 ps for the credit ports
 The lane window is the tightest of these. Each lane is compared with the
 ``tx_clk`` edge that the same ``clk_core`` edge launched, so period jitter is
 common to both and ``tx_clk`` carries only the 8 ps same-edge uncertainty, on
-both sides (the other clocks keep 30 ps for setup). The top's matched port
-buffers, one cell on every lane and on ``tx_clk``, differ by at most 3 ps at
-the top pins, so the partition keeps 32 ps of the top's 35 ps. After 8 ps of
+both sides (the other clocks keep 30 ps for setup). The top's port buffers,
+a BUFx4 on every lane and on ``tx_clk``, differ by at most 3 ps at the top
+pins, so the partition keeps 32 ps of the top's 35 ps. After 8 ps of
 uncertainty on each side, the partition then holds every lane within 24 ps of
 the ``tx_clk`` edge, 48 ps in all, for everything that differs between a lane
 and the forwarded clock inside it.
@@ -538,8 +538,8 @@ the nominal delays of both paths, and its own derate is taken off there
 (see the top's constraints), since the partition's sign-off has already
 applied it with the common clock path credited. A derate on the view's
 arcs of about 320 ps would count it twice, without that credit, and would
-take about 64 ps of a 70 ps window. The top's own port buffers, one of the
-same cell on each lane and on ``tx_clk``, keep 3 ps each side.
+take about 64 ps of a 70 ps window. The top's own port buffers, a BUFx4 on
+each lane and on ``tx_clk``, keep 3 ps each side.
 
 The constraints compare each lane with the falling edge of ``tx_clk`` that
 launched it, by a multicycle of 0 for setup and -1 for hold. Without them,
@@ -610,8 +610,9 @@ for each tap's flops with leaf clusters of 12 sinks within 20 um. In a strip
 children up to 130 um away, and those flops came 80 ps after the rest. Sinks
 that still lie over 40 um from their driver get a buffer of their own at the
 same depth, and leaves whose flops come early get delay buffers until they are
-within 15 ps of the latest. The routed partition then shows 291.7 to 331.6 ps
-of insertion and 40 ps of skew at SS, which leaves the top about 60 ps.
+within 15 ps of the latest. The signed-off partition (fourth partition
+route) shows 291.3 to 331.5 ps of insertion and 40.3 ps of skew at SS, which
+leaves the top about 60 ps.
 
 One BUFx24 drives the 72 launch flops and a chain of three BUFx6f that ends in
 the ``tx_clk`` port buffer, and every lane's port buffer is also a BUFx6f. The
@@ -684,7 +685,8 @@ middle, it gives the pins over 45 ps whose slew is more than half again its
 own output's to a copy of the driver, of the same cell, placed at their
 middle and fed from the driver's input net; the balance then treats the copy
 as a leaf (after the fifth ECO a crossbar flop 29 um from its driver, a
-delay buffer among six nearer loads, came to 60.018 ps at TT). Each
+delay buffer among six nearer loads, came to 60.018 ps at TT; with the
+copy, the release run's worst clock pin at TT is 30.8 ps). Each
 round repairs setup to a margin of 45 ps and hold to 10 ps, since its
 detailed route routes every net again: on the fifth route the paths at the
 margin came out 19 to 33 ps slower than the round's estimates (run record on
@@ -695,7 +697,10 @@ near it.
 The ring outputs leave each strip's east pins through the top's port buffers,
 one BUFx4 for every lane and one for ``tx_clk``, set before placement in the
 rows of the east gap nearest the pins, four to a row. Each buffer lies within
-1.6 um in y of its pin, so lanes and clock see the same cell, load and wire.
+1.6 um in y of its pin, so lanes and clock see the same load and wire. The
+buffers are LVT, except those of lanes 31 and 35 of each channel, the
+earliest lanes, which the ECO makes RVT to move them off the early side of
+the window.
 
 The partition's view gives ``tx_clk`` as a positive-unate arc from
 ``clk_core``. The timing model writes two edge arcs for a clock that leaves

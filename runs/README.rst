@@ -281,13 +281,13 @@ lines.
      - 0 (router and sign-off)
      - 8,660.6
      - ``douai_age-route5.rst``
-   * - both levels from a clean checkout (``make -k -j2 signoff``, commit ``41a4b80``, empty build)
+   * - release 1.0: both levels from a clean checkout (``make -k -j2 signoff``, commit ``41a4b80``, empty build, continued at ``e805451``)
      - ``age_channel``, ``douai_age``
-     - partition: GDS, SIGNOFF PASS; top: ECO's second round, last route (run not ended)
-     - partition +2.8 (lanes, SS); top -182.5 after global route with repair
-     - top -2,198.9 (global route)
-     - partition +2.9 (lanes, SS); top -87.2 (global route)
+     - GDS, sign-off, own checks and hand-off; partition SIGNOFF PASS; top SIGNOFF OPEN (size) once the met clock-slew row was removed
+     - partition +2.8 (lanes); top +13.5 (lanes at the top pins), +27.5 inside the top
+     - 0.0
+     - partition +2.9 (lanes); top +11.8 (SS), +0.7 (FF); flat +0.9 (SS): FLAT TIMING PASS
      - top 1,110 (first global route)
-     - 0 (both routers)
-     - 4,342.7 (partition)
+     - 0 (both routers and sign-off)
+     - 4,342.7 (partition), 8,661.0 (top)
      - ``signoff-clean.rst``

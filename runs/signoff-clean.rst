@@ -1,5 +1,5 @@
-Both levels from a clean checkout: ``make -k signoff``
-=====================================================
+Both levels from a clean checkout: ``make -k signoff`` (release 1.0)
+====================================================================
 
 What was run
 ------------
@@ -102,3 +102,140 @@ Since a stopped run began the ECO again from its first round, the top's ECO
 now has a make target for each round (``5_4_eco_routed.odb``, then
 ``6_final.odb``) with the same commands and inputs; a ``make`` that is
 stopped in the second round goes on from the first round's route.
+
+Second part: the ECO's second round, sign-off and hand-off
+----------------------------------------------------------
+
+The first part stopped in the last route. The same build folder was kept, the
+clone was moved to commit ``e805451`` (documents, and the ECO's two make
+targets, with no stamped input changed), and ``make -k -j2 signoff`` was
+started again in it. Make found every stage up to the first round's route
+(``5_4_eco_routed.odb``) up to date and went on from the second round. It
+ran the partition's sign-off and own checks again first, with the same
+results (SIGNOFF PASS, 27 checks, record 22 of 22).
+
+The second round printed the same moves, the same copy of
+``clock_delay_1_519`` and the same clock balance as the first part::
+
+    351 cells added or resized in func mode (254 hold buffers), 1 in shift mode
+    func 331 s, shift 151 s
+    detailed route 2,321 s at 12 threads: 23,109 markers after the first pass, none at the end; peak 25.6 GB
+
+Own timing (``6_final`` reports)::
+
+    func SS  setup WNS 13.5 (lanes at the top pins)   hold WNS 11.8
+    func FF  setup WNS 16.2                           hold WNS 0.7
+    shift SS setup WNS 540.1                          hold WNS 21.1
+    shift FF setup WNS 770.1                          hold WNS 0.7
+
+Sign-off (``signoff run signoff/douai_age.toml -j 8``, inside ``make``,
+3,091 s)::
+
+    FAIL  clocks       16 of 17 items passed, 2471 s
+            fail pending/slew/*: nothing fails under the pending row douai_age:clocks:slew/*: remove the row
+    SIGNOFF FAIL douai_age (not signed off): 27 passed; failed: clocks; open: size; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every clock pin now meets the slew limit: the worst at TT is 30.752 ps
+(``u_ring_node/u_acknowledge_sync/sync_out``), 0 of 7,985 pins over 60 ps,
+against 60.018 ps in the last recorded run. The only failure is the
+open-items row for that slew, which the command asks to remove once nothing
+fails under it. The row was removed, and the sign-off run was repeated on
+the same database with ``--record`` (see below).
+
+Setup is met with +13.5 ps at the lanes on the top's pins and +27.5 ps
+inside the top (``u_bank_xbar/read_data[222]``, +17.1 ps in the last
+recorded run); hold with +21.1 ps at SS inside the top, +11.8 ps at the
+lanes, and +0.7 ps at FF (``u_ch1/tx_credit[3]``), in both modes. ``ir``
+0.69% on ``VDD`` and 0.68% on ``VSS``; ``power`` 177.9 mW on
+``test=workload`` at TT; LVS, DRC, routing (no wire above M7), crossings,
+equivalence, gate-level runs, coverage (99.2% of lines, 97.3% of
+branches) and mutants (30 of 30, 19 of 20 control) pass; ``record``
+22 of 22 items within 2% of ``runs/signoff.csv``. ``size`` is open as
+before: 50,372 cells against at most 42,000.
+
+Own checks on the same build::
+
+    SCAN PASS: douai_age: 20 chains shifted for 2643 cycles in 114 s
+    PASS slvt: 0.6% of 65338 cells, 23380 LVT, 41562 RVT, 396 SLVT, limit 25%
+    FAIL utilization: 54.1% at the start against the outline's 52% +/- 2, 55.4% at the end
+    PASS channels: 23 channels, widest 12.00 um east of u_bank0/u_macro to u_bank1/u_macro, 0 over 12.0 um
+    PASS clk_core_insertion_slow_ps: 496.5 (earliest 427.1)
+    PASS clk_core_skew_slow_ps: 69.4
+    PASS tx_lanes_setup_slow_ps: 2.2
+    PASS tx_lanes_hold_slow_ps: 0.9
+    FLAT TIMING PASS
+
+``make`` then ran ``make handoff`` on the two levels' final databases and
+sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top figure
+     - Last recorded run (fifth ECO)
+     - This run
+   * - Worst clock pin at TT
+     - 60.018 ps, 1 of 7,985 over 60
+     - 30.752 ps, none over
+   * - Setup at SS, inside the top
+     - +17.1 ps
+     - +27.5 ps
+   * - Setup at SS, lanes at the top pins
+     - +13.5 ps
+     - +13.5 ps
+   * - Hold at FF
+     - +0.8 ps
+     - +0.7 ps
+   * - Flat timing at SS, lanes
+     - +2.2 ps setup, +1.1 ps hold
+     - +2.2 ps setup, +0.9 ps hold
+   * - Static drop, power
+     - 0.69% and 0.68%, 177.9 mW
+     - same
+   * - Wire length
+     - 847,761 um
+     - 847,636 um
+   * - Verdict
+     - SIGNOFF OPEN (clocks, size)
+     - SIGNOFF FAIL on the stale clocks row; size open
+
+``make`` ended with two targets failed (exit 2, 7,305 s for this part):
+the top's sign-off, on the stale row, and the top's layout check, on the
+utilization at the start. The hand-off passed::
+
+    HANDOFF PASS
+
+    level        channel  corner  side   setup  lane   hold  lane  missing
+    douai_age    0        SS      tx      2.15    10   1.16    17        0
+    douai_age    1        SS      tx      2.21    10   0.87    17        0
+    douai_age    1        FF      tx      8.87    10  13.34    17        0
+    douai_age    3        SS      rx    296.81     9  65.96    65        0
+
+The first part ran from 07:46 until the working session ended, at about
+15:00, in the last route; the second from 15:17 to 17:19. The whole target
+took about nine hours and a quarter on this machine, with some work done
+twice: the partition's sign-off and own checks, the second round's repair,
+and the half hour of the last route that the stop cut off.
+
+Sign-off with the row removed
+-----------------------------
+
+In the main checkout, with ``build/`` pointing at this build and the
+clock-slew row removed from ``signoff/pending``::
+
+    signoff run signoff/douai_age.toml -j 8 --record --out build/signoff-record/douai_age
+
+ran in 3,094 s and gave::
+
+    PASS  clocks       16 of 16 items passed, 2882 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN douai_age (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of the sign-off run inside ``make`` (setup
++13.483 ps, hold +0.656 ps, 177.92 mW, 847,636 um of wire), and they are
+now the ones in ``runs/signoff.csv``. ``lock`` passes here, where the
+locked files lie beside the checkout. The size is the one open check; it is
+reported, not cut (see the plan, section Sizes).
+
+Not run: ``signoff run --release``, since the top is not at SIGNOFF PASS.

@@ -25,17 +25,17 @@ douai_age,bench_landed_elements_per_cycle,28.43
 douai_age,bench_load_fp8_elements_per_cycle,16
 douai_age,bench_load_sparse_elements_per_cycle,14.35
 douai_age,bench_local_reads_per_cycle,1
-douai_age,cell_area_um2,8660.62
+douai_age,cell_area_um2,8660.97
 douai_age,core_area_um2,98547.1
 douai_age,die_area_um2,98922.7
 douai_age,excepted_endpoints,1100
 douai_age,exceptions,18
-douai_age,hold_slack_ns,0.000755
+douai_age,hold_slack_ns,0.000656
 douai_age,max_delays_ns,1
 douai_age,multicycles,-1
 douai_age,period_ns,1
-douai_age,power_mw,177.916
-douai_age,setup_slack_ns,0.013511
+douai_age,power_mw,177.918
+douai_age,setup_slack_ns,0.013483
 douai_age,synth_cells,55342
 douai_age,timed_endpoints,37236
-douai_age,wire_length_um,847761
+douai_age,wire_length_um,847636
