@@ -4,11 +4,11 @@ FLOW_LEVELS := age_channel douai_age
 FLOW_PARTITION := age_channel
 FLOW_TOP := douai_age
 ORFS_HOME ?= /opt/orfs/flow
-# Threads of each level's openroad sessions, pinned, since placement, the tree
-# and the detailed router give other results at other counts. The partition's
-# signed-off stages ran at 4, the top's from its floorplan on at 8 (its
-# detailed routes at 12, ROUTE_THREADS in backend.mk). Synthesis takes
-# FLOW_THREADS at both levels.
+# Threads of each level's openroad sessions, pinned so that a run repeats
+# exactly, since placement, the tree and the detailed router may give other
+# results at other counts. The partition's stages run at 4 and the top's at 8,
+# their detailed routes at 8 and 12 (ROUTE_THREADS in backend.mk). Synthesis
+# takes FLOW_THREADS at both levels.
 FLOW_THREADS ?= 4
 douai_age_FLOW_THREADS ?= 8
 flow_threads = $(or $($(1)_FLOW_THREADS),$(FLOW_THREADS))

@@ -238,4 +238,17 @@ now the ones in ``runs/signoff.csv``. ``lock`` passes here, where the
 locked files lie beside the checkout. The size is the one open check; it is
 reported, not cut (see the plan, section Sizes).
 
+The hand-off was then made again at commit ``ab52284``, which records this
+run and removes the row, from the same databases and the two sign-off runs
+that count (the partition's inside ``make``, the top's with ``--record``)::
+
+    make handoff HANDOFF_SIGNOFF=build/signoff-release
+    NOTE age_channel sign-off run 2026-12-27T15:16:21+00:00 to 2026-12-27T15:23:41+00:00, verdict PASS
+    NOTE douai_age sign-off run 2026-12-27T17:08:14+00:00 to 2026-12-27T17:59:41+00:00, verdict OPEN
+    HANDOFF PASS
+
+Its manifest names ``ab52284``, with no local change, and every file but the
+date line of the top's parasitics equals the one of the hand-off inside
+``make``. Release 1.0 is cut at ``ab52284`` (see the release notes).
+
 Not run: ``signoff run --release``, since the top is not at SIGNOFF PASS.
