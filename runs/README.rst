@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Stage is the last stage reached.
 Slack figures are at the slow corner in functional mode unless the row says
-otherwise, in ps. Area is the standard-cell area after the stage. A run
+otherwise, in ps, and come from the level's own final timing reports, which
+include the output ports, unless the row names sign-off or flat timing. Area is the standard-cell area after the stage. A run
 record (``.rst`` in this folder) gives the cause, the fix and the report
 lines.
 

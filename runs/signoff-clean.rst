@@ -78,7 +78,7 @@ ECO's first round started at 13:07. At this rate the rest of the top's part
 (two ECO rounds with their routes, the final reports and GDS, the sign-off
 run, the own checks and the hand-off) takes about four more hours, and the
 whole target about nine and a half hours from an empty build on this
-machine, longer than one working session here.
+machine.
 
 The ECO's first round (functional repair 437 s, shift 211 s, detailed route
 3,401 s) ended with no marker. Its second round, the first from committed
@@ -212,8 +212,8 @@ utilization at the start. The hand-off passed::
     douai_age    1        FF      tx      8.87    10  13.34    17        0
     douai_age    3        SS      rx    296.81     9  65.96    65        0
 
-The first part ran from 07:46 until the working session ended, at about
-15:00, in the last route; the second from 15:17 to 17:19. The whole target
+The first part ran from 07:46 until it was stopped, at about 15:00, in the
+last route; the second from 15:17 to 17:19. The whole target
 took about nine hours and a quarter on this machine, with some work done
 twice: the partition's sign-off and own checks, the second round's repair,
 and the half hour of the last route that the stop cut off.
