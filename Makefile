@@ -33,10 +33,23 @@ fourstate:
 bench:
 	signoff run signoff/douai_age.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
+# Proof that the partition's surviving control mutant (bit 2 of the scanner's
+# next block index) cannot be seen at the scanner's outputs. The run with a
+# mutant that can be seen must end in a counterexample, or the target fails.
+.PHONY: formal
+formal:
+	bash tests/formal/scanner_block/run.sh --work build/formal/scanner_block
+	@mkdir -p build/formal
+	@bash tests/formal/scanner_block/run.sh --bad --work build/formal/scanner_block_bad > build/formal/bad.log 2>&1 || true
+	@tail -n 1 build/formal/bad.log
+	@tail -n 1 build/formal/bad.log | grep -q '^PROOF FAIL: next_only: .*counterexample' \
+	  || { echo 'FORMAL FAIL: the mutant that can be seen was not refuted'; exit 1; }
+	@echo 'FORMAL PASS'
+
 # Landing checks: function, placement of the partition, early sign-off of both levels
 ci: ci-function ci-flow
 
-ci-function: fourstate
+ci-function: fourstate formal
 	signoff lock
 	signoff run signoff/douai_age.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 	signoff run signoff/age_channel.toml --only lock,design -j $(THREADS) --out build/signoff/ci-channel-design
