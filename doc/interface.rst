@@ -539,11 +539,17 @@ Register ring
 -------------
 
 The ring carries packets of two beats on consecutive ``cfg_clk`` cycles with
-``rr_in_valid`` high. The node presents every beat on ``rr_out_*`` one cycle
-later. A beat with ``rr_in_valid`` high after a cycle with it low, or after
-the second beat of a packet, is a command beat. The next beat is its data
-beat, and a command beat that is not followed by one is passed on and not
-executed.
+``rr_in_valid`` high. The node presents every beat on ``rr_out_*`` two cycles
+after it arrives. A beat with ``rr_in_valid`` high after a cycle with it low,
+or after the second beat of a packet, is a command beat, and the beat that
+follows it is its data beat. For example, when this node executes a read
+whose command beat arrives in cycle ``n``, the command beat leaves with done
+set in cycle ``n + 2`` and the data beat leaves with the register's value in
+cycle ``n + 3``.
+
+A command beat with no data beat after it is passed on as if the packet were
+for another node (hop decremented unless it is 0). It is neither executed
+nor marked done.
 
 .. list-table::
    :header-rows: 1
@@ -554,15 +560,17 @@ executed.
      - Meaning
    * - 31:30
      - op
-     - ``01`` read, ``10`` write. Other values are passed on unchanged.
+     - ``01`` read, ``10`` write. A packet with any other op is passed on
+       unchanged, hop included.
    * - 29
      - done
-     - Set by the node that executed the packet. A packet with done set is
+     - Set by the node that executes the packet. A packet with done set is
        passed on unchanged.
    * - 28:24
      - hop
-     - A node receiving hop 0 (and done clear) executes the packet. Any
-       other node decrements hop and passes it on.
+     - For a packet with op ``01`` or ``10`` and done clear, the node that
+       receives hop 0 executes the packet when its data beat follows, and
+       any other node decrements hop and passes the packet on.
    * - 23:8
      - reserved
      - Passed on unchanged.

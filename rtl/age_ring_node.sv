@@ -1,8 +1,8 @@
 // Register ring node on cfg_clk with the mirror of the core registers.
-// Every beat is passed on one cycle later. A command beat with hop 0 and
-// done clear is marked done, and its data beat is replaced by the mirror's
-// value for a read, or passed and sent to the core as a held write with a
-// request toggle. Writes closer than 8 cycles, or while the previous one is
+// Every beat is passed on two cycles later. A command beat with hop 0 and
+// done clear, followed by its data beat, is marked done, and the data beat is
+// replaced by the mirror's value for a read, or passed and sent to the core as
+// a held write with a request toggle. Writes closer than 8 cycles, or while the previous one is
 // still open, are dropped and flagged in CFG_ERR, and so are writes that
 // meet a core reset.
 module age_ring_node (
@@ -42,6 +42,8 @@ module age_ring_node (
   logic        execute_q;
   logic        write_q;
   logic [5:0]  address_q;
+  logic        beat_valid_q;
+  logic [31:0] beat_data_q;
   logic        out_valid_q;
   logic [31:0] out_data_q;
   logic [31:0] read_value;
@@ -81,11 +83,13 @@ module age_ring_node (
     if (rst) begin
       command_q <= 1'b0;
       execute_q <= 1'b0;
+      beat_valid_q <= 1'b0;
       out_valid_q <= 1'b0;
     end else begin
       command_q <= command_beat;
       execute_q <= execute;
-      out_valid_q <= rr_in_valid;
+      beat_valid_q <= rr_in_valid;
+      out_valid_q <= beat_valid_q;
     end
   end
 
@@ -115,15 +119,19 @@ module age_ring_node (
 
   // Outgoing beat
   always_ff @(posedge clk) begin
-    if (execute) begin
-      out_data_q <= rr_in_data | 32'h2000_0000;
-    end else if (command_beat && op_known && !done) begin
-      out_data_q <= {rr_in_data[31:29], hop - 5'd1, rr_in_data[23:0]};
+    if (command_beat && op_known && !done && !execute) begin
+      beat_data_q <= {rr_in_data[31:29], hop - 5'd1, rr_in_data[23:0]};
     end else if (data_beat && execute_q && !write_q) begin
-      out_data_q <= read_value;
+      beat_data_q <= read_value;
     end else begin
-      out_data_q <= rr_in_data;
+      beat_data_q <= rr_in_data;
     end
+  end
+
+  // The command beat is held a second cycle, so that done is set only when
+  // its data beat follows and the packet is executed
+  always_ff @(posedge clk) begin
+    out_data_q <= {beat_data_q[31:30], beat_data_q[29] | (execute_q & data_beat), beat_data_q[28:0]};
   end
 
   assign rr_out_valid = out_valid_q;

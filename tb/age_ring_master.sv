@@ -23,15 +23,25 @@ module age_ring_master (
   longint release_cycle = -100;
   bit was_in_reset = 0;
 
-  // Beat the node sampled at the last edge, and its kind
+  // Beats the node sampled at the last two edges, and their kinds. The node
+  // presents a beat two edges after sampling it, since a command beat waits
+  // for the next beat to know whether it is executed.
   logic sampled_valid = 0;
   logic [31:0] sampled_data = '0;
   bit sampled_command = 0;
-  bit read_here = 0;
   bit sampled_read_data = 0;
+  logic held_valid = 0;
+  logic [31:0] held_data = '0;
+  bit held_command = 0;
+  bit held_read_data = 0;
+  bit read_here = 0;
 
   longint replies = 0;
   logic [31:0] last_reply = '0;
+
+  // Output beats seen while logging is on
+  bit logging = 0;
+  logic [31:0] output_log [$];
 
   initial begin
     rr_in_valid = 1'b0;
@@ -47,13 +57,14 @@ module age_ring_master (
     return {op, 1'b0, hop, 16'd0, address};
   endfunction
 
-  // Expected output of a command beat that a data beat follows
-  function automatic logic [31:0] passed_command(input logic [31:0] data);
+  // Expected output of a command beat. Only one that its data beat follows
+  // can be executed and marked done.
+  function automatic logic [31:0] passed_command(input logic [31:0] data, input bit followed);
     logic [31:0] result;
     result = data;
     if ((data[31:30] == OP_READ || data[31:30] == OP_WRITE) && !data[DONE_BIT]) begin
-      if (data[28:24] == 5'd0) result[DONE_BIT] = 1'b1;
-      else result[28:24] = data[28:24] - 5'd1;
+      if (data[28:24] != 5'd0) result[28:24] = data[28:24] - 5'd1;
+      else if (followed) result[DONE_BIT] = 1'b1;
     end
     return result;
   endfunction
@@ -71,27 +82,30 @@ module age_ring_master (
     if (!node_in_reset && was_in_reset) release_cycle = cycle;
     was_in_reset = node_in_reset;
 
-    // Output of the beat sampled at the previous edge
-    checking = checks_on && !node_in_reset && cycle > release_cycle + 3;
+    if (logging && rr_out_valid === 1'b1) output_log.push_back(rr_out_data);
+
+    // Output of the beat sampled two edges ago. A command beat counts as
+    // followed when the beat after it was valid, since that is its data beat.
+    checking = checks_on && !node_in_reset && cycle > release_cycle + 4;
     if (checks_on && node_in_reset && cycle > reset_cycle + 3 && rr_out_valid)
       error("rr_out_valid high while cfg_rst_n is asserted");
     if (checking) begin
-      if (rr_out_valid !== sampled_valid) error($sformatf("rr_out_valid %b, expected %b", rr_out_valid, sampled_valid));
-      else if (sampled_valid) begin
-        if (sampled_command) begin
-          expected = passed_command(sampled_data);
-          if (in_valid || !(sampled_data[28:24] == 5'd0)) begin
-            if (rr_out_data !== expected)
-              error($sformatf("command beat %h passed as %h, expected %h", sampled_data, rr_out_data, expected));
-          end else if (rr_out_data !== expected && rr_out_data !== sampled_data) begin
-            error($sformatf("lone command beat %h passed as %h", sampled_data, rr_out_data));
+      if (rr_out_valid !== held_valid) error($sformatf("rr_out_valid %b, expected %b", rr_out_valid, held_valid));
+      else if (held_valid) begin
+        if (held_command) begin
+          expected = passed_command(held_data, sampled_valid);
+          if (rr_out_data !== expected) begin
+            if (sampled_valid)
+              error($sformatf("command beat %h passed as %h, expected %h", held_data, rr_out_data, expected));
+            else
+              error($sformatf("lone command beat %h passed as %h, expected %h", held_data, rr_out_data, expected));
           end
-        end else if (sampled_read_data) begin
+        end else if (held_read_data) begin
           last_reply = rr_out_data;
           replies++;
         end else begin
-          if (rr_out_data !== sampled_data)
-            error($sformatf("data beat %h passed as %h", sampled_data, rr_out_data));
+          if (rr_out_data !== held_data)
+            error($sformatf("data beat %h passed as %h", held_data, rr_out_data));
           last_reply = rr_out_data;
           replies++;
         end
@@ -100,6 +114,10 @@ module age_ring_master (
 
     // Kind of the beat the node samples now
     command_beat = in_valid && (!sampled_valid || !sampled_command);
+    held_valid = sampled_valid;
+    held_data = sampled_data;
+    held_command = sampled_command;
+    held_read_data = sampled_read_data;
     sampled_read_data = in_valid && !command_beat && sampled_command && read_here;
     if (command_beat) read_here = in_data[31:30] == OP_READ && !in_data[DONE_BIT] && in_data[28:24] == 5'd0;
     sampled_valid = in_valid;
@@ -144,6 +162,22 @@ module age_ring_master (
 
   task automatic read(input logic [7:0] address, output logic [31:0] value);
     packet(command(OP_READ, 5'd0, address), 32'($urandom), value);
+  endtask
+
+  // Command beats alone, each followed by an idle cycle, and every beat that
+  // comes out for them. Beats are logged at any latency, so a node that
+  // presents them early is still judged on their contents.
+  task automatic lone_commands(input logic [31:0] beats [$], output logic [31:0] passed [$]);
+    output_log.delete();
+    logging = 1;
+    foreach (beats[i]) begin
+      drive(1'b1, beats[i]);
+      drive(1'b0, '0);
+    end
+    repeat (4) @(posedge cfg_clk);
+    #1;
+    logging = 0;
+    passed = output_log;
   endtask
 
 endmodule

@@ -2577,6 +2577,9 @@ module douai_age_tb;
   task automatic test_regs();
     logic [31:0] value;
     logic [31:0] reply;
+    logic [31:0] lone_beats [$];
+    logic [31:0] lone_expected [$];
+    logic [31:0] lone_passed [$];
     longint writes_before;
     block_t chunk [$];
     coded_block_t blocks [$];
@@ -2671,6 +2674,21 @@ module douai_age_tb;
     reg_check(REG_TILE, 32'h09, 32'h1F, "TILE after foreign, done, lone and odd-op packets");
     reg_check(REG_HOPS, 32'h0A, 32'h1F, "HOPS after foreign, done, lone and odd-op packets");
     reg_check(REG_CFG_ERR, 32'd0, '1, "CFG_ERR after spaced writes");
+
+    // Lone read and write command beats, for this node and for another
+    lone_beats = {32'h4000_0008, 32'h8000_0008, 32'h4300_5A0B, 32'h8300_A50B};
+    lone_expected = {32'h4000_0008, 32'h8000_0008, 32'h4200_5A0B, 32'h8200_A50B};
+    u_ring.lone_commands(lone_beats, lone_passed);
+    if (lone_passed.size() != lone_beats.size())
+      error($sformatf("%0d lone command beats came out as %0d beats", lone_beats.size(), lone_passed.size()));
+    foreach (lone_passed[i]) begin
+      if (i < lone_expected.size() && lone_passed[i] !== lone_expected[i])
+        error($sformatf("lone command beat %h came out as %h, expected %h", lone_beats[i], lone_passed[i],
+                        lone_expected[i]));
+    end
+    settle();
+    reg_check(REG_TILE, 32'h09, 32'h1F, "TILE after lone command beats");
+    reg_check(REG_CFG_ERR, 32'd0, '1, "CFG_ERR after lone command beats");
 
     // A write 8 cycles after the last data beat is taken, one closer is dropped
     u_ring.drive(1'b1, u_ring.command(OP_WRITE, 5'd0, REG_TILE));
