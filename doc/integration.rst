@@ -389,8 +389,9 @@ Resets
 Every reset is active low and asynchronous at its pin. Each is synchronized in
 its own clock domain by two flops and acts as a synchronous reset, so its
 clock must run while it is low. Each reset may be asserted and released alone
-and in any order with the others. The interface specification gives what each
-does alone.
+and in any order with the others. What each does alone, and how register
+writes meet a release of ``core_rst_n``, is given in the plan (section
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +404,8 @@ does alone.
    * - ``core_rst_n``
      - south, M5
      - 64 ``clk_core`` cycles
-     - in the cycle after the third ``clk_core`` edge; a register write
-       within 3 ``cfg_clk`` cycles of the release is dropped
+     - read request at the fourth ``clk_core`` edge, write beat at the
+       fifth
    * - ``rx_rst_n[c]``
      - west, M4, beside ``rx_clk[c]``
      - 32 ``rx_clk[c]`` cycles
@@ -412,7 +413,7 @@ does alone.
    * - ``cfg_rst_n``
      - north, M5
      - 4 ``cfg_clk`` cycles
-     - ring beats from the third ``cfg_clk`` edge
+     - ring beats taken from the third ``cfg_clk`` edge
 
 The constraints bound each reset's path to its synchronizers to 1 ns and
 check no hold on it, so the chip needs no timing on these pins beyond the

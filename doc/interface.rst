@@ -86,7 +86,8 @@ bits ``8c+7`` to ``8c`` of the credit buses.
    * - ``lp_rd_valid``, ``lp_rd_ready``
      - out, in
      - ``clk_core``
-     - Local read response channel.
+     - Local read response channel. ``lp_rd_valid`` and ``lp_rd_data``
+       hold until the beat moves.
    * - ``lp_rd_data[255:0]``
      - out
      - ``clk_core``
@@ -248,7 +249,10 @@ A HEAD closes an open segment as cut at any flit, including where flit 8
 is due. Every other code, a BODY or TAIL with no open segment, a TAIL that
 is not flit 8, a BODY where flit 8 is due, and an ABORT or CUT with no open
 segment are protocol errors. Such a flit takes a slot as usual, sets
-``errors[0]`` and closes an open segment as aborted.
+``errors[0]`` and closes an open segment as aborted. A flit that makes a
+protocol error inside a forwarded segment is forwarded as it came. Every
+later tile on the segment's path then closes the segment in the same way and
+sets its own ``errors[0]``.
 
 Segment header
 --------------
@@ -370,6 +374,8 @@ Transmit rules
 * A segment is sent only when the transmitter's credit covers it: 9 slots
   for a forwarded segment, 18 for an own segment. The 9 slots are taken
   from the credit when the HEAD is sent.
+* Own segments go out in store order, and a cut one is sent again before
+  the next.
 * Forwarded segments go first. When a forwarded HEAD is ready while an own
   segment is being sent, the HEAD goes out in the next flit and the own
   segment is cut there. The own segment is sent again, whole, after its
@@ -383,7 +389,8 @@ Transmit rules
 * The resend wait of a cut own segment is ``16 (o mod 8) + 15`` cycles, where
   ``o`` is the origin field of its header. It counts only cycles in which
   the packer has no forwarded segment open or waiting, and it starts again
-  at every cut.
+  at every cut. An own segment closed by a link-down is sent again after its
+  resend wait, as a cut one is.
 * A segment that ends early (cut, aborted or closed by a link-down) gives
   back to the credit the slots that it reserved and did not use. The ABORT
   or CUT that closes a forwarded segment is taken from that segment's
@@ -587,13 +594,16 @@ Registers
 
 Configuration registers are held in the ``clk_core`` domain. A write reaches
 them through a request and acknowledge handshake that takes at most 8
-``cfg_clk`` cycles, and the next write to this node must come no earlier
-than 8 ``cfg_clk`` cycles after the previous data beat. A write that comes
-earlier is dropped and sets ``CFG_ERR[0]``. Reads return a copy of every
-register that the core side sends to the ``cfg_clk`` domain at least every
-8 ``cfg_clk`` cycles, so a read returns the state of at most 8 ``cfg_clk``
-cycles ago. A read of a register within 16 ``cfg_clk`` cycles after a write
-to it may return the old value.
+``cfg_clk`` cycles. The data beat of the next write must come at least 8
+``cfg_clk`` cycles after that of the last write that was applied. A write
+that comes earlier is dropped and sets ``CFG_ERR[0]``. Writes to every
+address count towards this spacing, and a dropped write does not.
+
+Reads return a copy of every register that the core side sends to the
+``cfg_clk`` domain at least every 8 ``cfg_clk`` cycles, so a read returns the
+state of at most 8 ``cfg_clk`` cycles ago. A read of a register within 16
+``cfg_clk`` cycles after a write to it may return the old value. Bits
+outside the fields read 0.
 
 .. list-table::
    :header-rows: 1
@@ -626,7 +636,11 @@ to it may return the old value.
      - HOPS
      - RW
      - 30
-     - Bits 4:0, hops written into own segment headers.
+     - Bits 4:0, hops written into own segment headers. At most the number
+       of tiles on the ring less two (30 on the chip's ring). Larger values
+       are not supported. With ``HOPS`` at or above the number of tiles, a
+       copy comes back to its origin with hops left and is forwarded again,
+       and a gather need not end.
    * - ``0x10``
      - FORMAT
      - RW
@@ -672,13 +686,16 @@ Local port
 ----------
 
 Writes carry the tile's own chunk, two beats a block, starting at window
-index ``BASE``. A beat whose block index is 512 or more is not written,
-its block is left out of the stores, and ``ERRORS[19]`` is set. Beat ``n`` of the chunk is written to word ``2 BASE + n``, and
+index ``BASE``. Beat ``n`` of the chunk is written to word ``2 BASE + n``, and
 the same beats go through the encoder into the compressed stores, block
 ``BASE + floor(n/2)`` to store ``(BASE + floor(n/2)) mod 4``. The beat with
-``lp_wr_last`` ends the chunk. A chunk must be a whole number of blocks.
-When ``lp_wr_last`` comes with an even beat, that beat is written to the
-banks, its block is left out of the stores, and ``ERRORS[18]`` is set.
+``lp_wr_last`` ends the chunk. Each chunk load replaces the own segments in
+the stores and the counts in ``SEGMENTS``.
+
+A chunk must be a whole number of blocks. When ``lp_wr_last`` comes with an
+even beat, that beat is written to the banks, its block is left out of the
+stores, and ``ERRORS[18]`` is set. A beat whose block index is 512 or more is
+not written, its block is left out of the stores, and ``ERRORS[19]`` is set.
 
 A read request returns one 256-bit word on the response channel. Responses
 come in request order. The request channel is ready while its two-entry
@@ -686,9 +703,11 @@ request queue has room. A read issued to the banks returns its word to the
 response buffer two cycles later, through a register beside the banks; the
 four-entry response buffer admits a read only while it has room for every read
 in flight. Requests and responses together hold up to six reads, which
-sustains one read a cycle while ``lp_rd_ready`` stays high. A
-read and a write of the same word are served in the order they were
-accepted, and a write accepted in the same cycle goes first.
+sustains one read a cycle while ``lp_rd_ready`` stays high. A read and a
+write of the same word are served in the order they were accepted, and a
+write accepted in the same cycle goes first. With equal ``XBAR`` entries two
+words can share a bank row, and a read of one and a write of the other are
+served in either order.
 
 Where requests meet
 -------------------
@@ -704,8 +723,10 @@ Where requests meet
      - The lower channel's row is written. The other row is dropped and
        ``ERRORS[16]`` is set, whatever the two addresses are.
    * - Local write and a landing row on a bank of the same pair
-     - The landing row is written. The local write waits
-       (``lp_wr_ready`` low) and is written in a later cycle.
+     - The landing row is written. A beat waits in the port's two-entry
+       write queue while landing rows use its pair, and ``lp_wr_ready``
+       falls once the queue is full. A local write and a landing row of the
+       same window row are written in either order.
    * - Local read and a landing row on a bank of the same pair
      - The landing row is written. The read waits and is served in a later
        cycle.

@@ -134,12 +134,15 @@ handshake:
 2. A tile whose receive side is in reset (``core_rst_n`` or ``rx_rst_n[c]``)
    sends LINKDOWN on its credit lanes. The transmitter that sees it sets its
    credit to zero, closes an open segment without sending more of it, and
-   waits. The rest of a forwarded segment that was going out is read from
-   the FIFO and dropped. An own segment that was going out is sent again
-   later.
+   waits. No flit leaves more than two ``clk_core`` cycles after LINKDOWN
+   reaches ``tx_credit``. The rest of a forwarded segment that was going out
+   is read from the FIFO and dropped. An own segment that was going out is
+   sent again later.
 3. A receiver that sees LINKDOWN on the control lanes closes its open segment
    as aborted, flushes its FIFO, and sends LINKDOWN on its credit lanes until
-   the control lanes have left LINKDOWN.
+   the control lanes have left LINKDOWN. It then sends one GRANT within 16
+   ``clk_core`` cycles after the control lanes leave LINKDOWN, on a quiet
+   link.
 4. A receiver that is out of reset and sees no LINKDOWN on the control lanes
    sends one GRANT, within 16 ``clk_core`` cycles after its reset port rises
    on a quiet link. Before that it sends LINKDOWN.
@@ -281,7 +284,8 @@ exponent fields ``E``:
   sign.
 * Any other value is divided by ``2^(s - 127)`` and rounded to nearest, ties
   to even, to E4M3, subnormals included. A result above 448 in magnitude
-  saturates to 448. A result below half the smallest subnormal is zero.
+  saturates to 448. A result below half the smallest subnormal is zero with
+  the sign of the value.
 
 With this scale the largest value of the block lands in the top binade of
 E4M3, so values from 448 to 512 times the scale saturate. That is the same
@@ -450,9 +454,11 @@ channel clears both sides of that channel's FIFO.
        configuration registers. Each channel's FIFO is flushed on both
        sides, ``tx_lanes`` carry LINKDOWN and ``rx_credit`` LINKDOWN, the
        own segments are forgotten (``SEGMENTS`` reads 0), and the local
-       port is not ready and drops a response it held. The ``cfg_clk`` side
-       of the handshake is cleared, and a register write in flight is lost
-       and sets ``CFG_ERR[1]``. Memories keep their contents.
+       port is not ready and drops the read requests and responses it held.
+       Local write beats that were accepted but not yet written are lost.
+       The ``cfg_clk`` side of the handshake is cleared, and a register write
+       in flight is lost and sets ``CFG_ERR[1]``. Memories keep their
+       contents.
    * - ``rx_rst_n[c]``
      - 32 ``rx_clk`` cycles
      - Channel ``c``'s FIFO is flushed on both sides, the unpacker drops its
@@ -461,11 +467,12 @@ channel clears both sides of that channel's FIFO.
        reset has ended. The transmit side and the other channels go on.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - The ring node passes nothing (``rr_out_valid`` low), the mirror and
-       ``CFG_ERR`` clear, and both halves of both handshakes clear. A write
-       whose request was in flight is applied once or not at all. The
-       configuration registers keep their values, and reads show them again
-       within 8 ``cfg_clk`` cycles after the reset ends.
+     - The ring node passes nothing (``rr_out_valid`` low), the mirror
+       returns to the registers' reset values, ``CFG_ERR`` clears, and both
+       halves of both handshakes clear. A write whose request was in flight
+       is applied once or not at all. The configuration registers keep their
+       values, and reads show them again within 8 ``cfg_clk`` cycles after
+       the reset ends.
 
 The ``core_rst_n`` minimum covers three ``cfg_clk`` cycles for the handshake
 clear on the ``cfg_clk`` side plus the synchronizers. The ``rx_rst_n`` minimum
@@ -473,15 +480,28 @@ covers the synchronizer into ``clk_core``, the LINKDOWN code reaching the
 upstream tile, and one credit loop for the flits and ABORT already on their
 way, so they arrive while the FIFO is still held in reset.
 
-A reset port is synchronized before it acts, so each domain leaves reset on
-the third edge of its clock after the port rises. The first transfer is
-accepted in the cycle after that: ``lp_wr_ready`` and ``lp_rd_req_ready``
-rise three ``clk_core`` cycles after ``core_rst_n``, and the ring node passes
-beats from the third ``cfg_clk`` edge after ``cfg_rst_n``. A register write
-whose data beat arrives while the core side is in reset, or within three
-``cfg_clk`` cycles after ``core_rst_n`` rises, is dropped and sets
-``CFG_ERR[1]``. While the core side is in reset, reads return the registers'
-reset values.
+A reset port is synchronized before it acts, so a domain leaves reset on the
+third edge of its clock after the port rises. Assertion is synchronized too,
+so a domain works on for the first two edges of its clock after its reset
+port falls. The top's own ``clk_core`` logic is the exception. Only the
+ready and valid flops of the local port take the synchronizer's output, and
+the rest, the chunk loader included, is reset from a register one edge
+later. After ``core_rst_n`` falls, the local port can therefore still
+complete a transfer at the third edge.
+
+After ``core_rst_n`` rises, ``lp_rd_req_ready`` rises at the third
+``clk_core`` edge and ``lp_wr_ready`` at the fourth, because the chunk
+loader's part of ``lp_wr_ready`` follows the later reset. The first read
+request is accepted at the fourth edge and the first write beat at the
+fifth. The ring node takes beats from the third ``cfg_clk`` edge after
+``cfg_rst_n`` rises.
+
+A register write whose data beat arrives while the core side is in reset is
+dropped and sets ``CFG_ERR[1]``. So is a write whose data beat comes at the
+first or second ``cfg_clk`` edge after ``core_rst_n`` rises, and one at the
+third edge may be dropped or applied. While the core side is in reset, reads
+return the reset values of the ``clk_core`` registers, and ``CFG_ERR`` its
+own value.
 
 Modes and scan
 --------------
