@@ -769,10 +769,8 @@ The ring outputs leave each strip's east pins through the top's port buffers,
 one BUFx4 for every lane and one for ``tx_clk``, set before placement in the
 rows of the east gap nearest the pins, four to a row. Each buffer lies within
 1.6 um in y of its pin, so lanes and clock see the same load and wire. The
-buffers are LVT at first; the ECO makes those of lanes 31 and 35 of each
-channel RVT, which were the earliest lanes on release 1.0's route. After the
-last route every lane's buffer is set again by flat timing
-(``lane_top.sh``): the lanes are timed at the top's pins with the
+buffers are LVT until the last route. Then every lane's buffer is set by
+flat timing (``lane_top.sh``): the lanes are timed at the top's pins with the
 partitions' netlists and parasitics linked in, with all 288 buffers in SLVT,
 LVT and RVT in turn, at SS and FF one corner a session, and each lane keeps
 the voltage with its largest worst margin. On release 1.0's top database

@@ -44,27 +44,6 @@ if {$changed > 0} {
 }
 utl::info FLW 45 "$changed cells added or resized by the ECO"
 
-# At the top's pins, flat timing of the fifth route read lanes 31 and 35 of every
-# channel earliest, at -0.7 to -1.3 ps of hold at SS against tx_clk with +17.8 to
-# +18.5 ps of setup, and lane 10 latest (+2.3 ps of setup); the partition alone
-# has the same order (lane 31 +2.9 ps of hold). The port buffers of lanes 31 and
-# 35 go from LVT to RVT, of the same footprint and so on the same wires: on that
-# route +9.8 ps (early) and +10.8 ps (late) at SS, +3.1 and +3.8 ps at FF. The
-# first of the top's two ECO rounds leaves them for the last.
-if {$level ne $partition && ![info exists ::env(ECO_ROUTED)]} {
-  foreach channel {0 1 2 3} {
-    foreach lane {31 35} {
-      set port [$block findBTerm "tx_lanes\[[expr {$channel * 72 + $lane}]\]"]
-      set buffer [[[$port getNet] getFirstOutput] getInst]
-      if {[[$buffer getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
-        utl::error FLW 82 "tx_lanes port buffer [$buffer getName] is [[$buffer getMaster] getName], not BUFx4_ASAP7_75t_L"
-      }
-      $buffer setDoNotTouch 0
-      $buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-      $buffer setDoNotTouch 1
-    }
-  }
-}
 check_antennas -report_file $build_dir/$level/6_eco_antenna.rpt
 
 # The top's first ECO round ends with its routed database, on whose extracted

@@ -4,8 +4,7 @@
 # timing (the partitions' netlists and parasitics linked in), one corner a
 # session, with all lane buffers in SLVT, LVT and RVT in turn. Each lane then
 # takes the voltage with its largest worst margin, setup or hold at SS or FF,
-# LVT on a tie. The port buffers of lanes 31 and 35, which the ECO sets to RVT
-# for release 1.0's route, are measured again with the rest.
+# LVT on a tie.
 # Needs the flow's environment (LEVEL, FLOW_BUILD, FLOW_PLATFORM, FUNC_SDC), and
 # runs from the repository's root.
 
