@@ -342,3 +342,13 @@ lines.
      - 0 (router and sign-off)
      - 4,331.7
      - ``age_channel-lockup.rst``
+   * - the same partition from an empty build (commit ``2491b7a``)
+     - ``age_channel``
+     - GDS, sign-off (SIGNOFF PASS, record equal but for power)
+     - 0.0 (the latch's input); registers +28.4, lanes +6.8
+     - 0
+     - +6.8 (SS, lanes), +3.0 (FF)
+     - none
+     - 0 (router and sign-off)
+     - 4,331.7
+     - ``register-ring-node.rst``

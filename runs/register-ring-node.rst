@@ -1,0 +1,105 @@
+Register ring node: done only on an executed packet
+===================================================
+
+A command beat for this node (op read or write, done clear, hop 0) that no
+data beat followed came out of the ring node with done set, although nothing
+was read or written. The node decided ``execute`` from the command beat alone
+and set done in the outgoing beat at the same edge, one cycle before its data
+beat could arrive. A packet cut between its beats, for example by a reset of
+an upstream node, therefore came back marked done.
+
+The fix (commit ``fc0ee70``) holds every beat a second ``cfg_clk`` cycle. The
+first stage passes the beat as before but leaves done alone, and the second
+sets done on a command beat at the edge where its data beat is seen
+(``execute_q & data_beat``). The node's latency goes from one to two cycles,
+which the interface specification (section Register ring) now gives. The
+cost is 33 flops on ``cfg_clk``, in the top's ``cfg_clk`` scan chain. The
+change is in the top only, so the partition is untouched by it.
+
+Bench
+-----
+
+The ring master's checker accepted either answer for a lone command beat for
+this node. It now models the two-cycle latency and judges every command beat
+by whether the next beat was valid. ``test=regs`` sends four lone command
+beats, each followed by an idle cycle, and checks every beat that comes out,
+their count, ``TILE`` and ``CFG_ERR``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Beat sent
+     - Expected
+     - Before the fix
+   * - ``40000008`` (read ``TILE``, hop 0)
+     - ``40000008``
+     - ``60000008``
+   * - ``80000008`` (write ``TILE``, hop 0)
+     - ``80000008``
+     - ``a0000008``
+   * - ``43005a0b`` (read, hop 3)
+     - ``42005a0b``
+     - ``42005a0b``
+   * - ``8300a50b`` (write, hop 3)
+     - ``8200a50b``
+     - ``8200a50b``
+
+The bench was run on three faulty copies of the node outside the repository.
+With ``execute_q & data_beat`` put back to ``execute_q`` (the defect at the
+new latency), only ``test=regs`` fails (``lone command beat 80000008 passed as
+a0000008, expected 80000008``, and the same for both hop-0 beats). A node that
+executes a lone write fails on ``TILE`` (``reads 00000002, expected
+00000009``), and one that sends an extra beat fails on the count. On the
+old RTL as it was, every run fails on the latency alone. At ``fc0ee70`` the
+12 runs pass in 6.5 s, with mutants 30 of 30 and 19 of 20, coverage 99.21% of
+lines and 97.29% of branches, and ``make fourstate`` passes.
+
+Not covered: no other run sends a lone command beat; the idle cycle after a
+lone write carries random data, so a node that wrongly wrote it would escape
+the ``TILE`` check about one time in 32; and no test accesses the ring in the
+first cycle that the node takes beats after ``cfg_rst_n`` rises.
+
+Partition rebuilt from an empty build
+-------------------------------------
+
+The build folder was empty at the start of this run, so the partition was
+built again from the committed files at commit ``2491b7a``: ``make
+finish-age_channel views-age_channel`` (4 threads, detailed routing on 8).
+Stage times from the logs: placement 554 s, tree 158 s, global route 743 s,
+detailed route 3,916 s; the ECO with its full re-route, the threshold-voltage
+stage, the lane step, GDS and views then took about 80 minutes. The
+threshold-voltage stage made no swap in any of its four sessions.
+
+``signoff run signoff/age_channel.toml -j 6`` on that database, without
+``--record``::
+
+    SIGNOFF PASS age_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    cell_area_um2=4331.7 wire_length_um=2.051e+05 power_mw=14.605 setup_slack_ns=0 hold_slack_ns=0.003011
+
+Cell area, wire length, slack and the bench figures equal those recorded at
+commit ``db90c01``. Power moved from 14.590 to 14.605 mW, because the
+workload's activity comes from the bench, whose ring master changed. The
+own checks on the same database::
+
+    PASS rx_clk_insertion_slow_ps: 233.4 (earliest 200.0)
+    PASS rx_clk_skew_slow_ps: 33.4
+    PASS tx_lanes_setup_slow_ps: 6.8
+    PASS tx_lanes_hold_slow_ps: 6.8
+    FLAT TIMING PASS
+    SCAN PASS: age_channel: 4 chains shifted for 1874 cycles in 67 s
+    PASS slvt: 0.5% of 30536 cells, 14131 LVT, 16265 RVT, 140 SLVT, limit 25%
+    PASS utilization: 57.1% at the start against the outline's 58% +/- 2, 59.0% at the end
+
+The layout picture drawn from this database is the same file as the one
+from ``db90c01``.
+
+Top
+---
+
+The top was synthesized with the fixed node (55,361 cells, against 55,342
+at release 1.0) and placed beside the partition. Its tree stage began once the partition's views existed (the
+stage takes them as inputs) and took 1,108 s. Its global route with repair
+was running when this record was written, so no top figure with the fixed
+node exists yet, and the top has not been signed off with it.
