@@ -55,10 +55,37 @@ old RTL as it was, every run fails on the latency alone. At ``fc0ee70`` the
 12 runs pass in 6.5 s, with mutants 30 of 30 and 19 of 20, coverage 99.21% of
 lines and 97.29% of branches, and ``make fourstate`` passes.
 
-Not covered: no other run sends a lone command beat; the idle cycle after a
-lone write carries random data, so a node that wrongly wrote it would escape
-the ``TILE`` check about one time in 32; and no test accesses the ring in the
-first cycle that the node takes beats after ``cfg_rst_n`` rises.
+Two checks followed. The idle cycle after each lone command beat now
+carries a chosen ``TILE`` value (``0x16``), where random data let a node that
+wrote it escape about one time in 32. The ring master models the node's
+two-flop reset synchronizer and judges beats from the node's first reset
+edge on, and ``test=cfgreset`` reads ``ID`` with the command beat at the
+third ``cfg_clk`` edge after ``cfg_rst_n`` rises, the first that the node
+takes, once after an idle second edge and once with a read command at the
+second edge, which must not be taken. On faulty copies of the node:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - First failure
+   * - writes on a lone write's idle beat
+     - ``TILE after lone command beats: register 08 reads 00000016, expected 00000009``
+   * - takes beats one edge later after ``cfg_rst_n``
+     - ``ring: rr_out_valid 0, expected 1``, then ``ID read at the first
+       edge after cfg_rst_n returned 56dab9ae``
+   * - takes beats one edge earlier
+     - ``rr_out_valid 1, expected 0`` (second pass only)
+
+With these checks the 12 runs pass in 3.9 s, mutants are 30 of 30 and 19 of
+20, coverage 99.2% and 97.3%, and the gate-level runs pass on the
+synthesized netlist (12 of 12; the final netlist does not exist yet).
+
+Not covered: no other run sends a lone command beat, only ``ID`` is read at
+the first edge after ``cfg_rst_n`` (the mirror may show reset values for 8
+cycles), and no first access right after ``core_rst_n`` or ``rx_rst_n`` is
+tested.
 
 Partition rebuilt from an empty build
 -------------------------------------

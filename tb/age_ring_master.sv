@@ -21,7 +21,15 @@ module age_ring_master (
   longint last_write_cycle = -100;
   longint reset_cycle = -100;
   longint release_cycle = -100;
+  longint command_cycle = -100;
   bit was_in_reset = 0;
+
+  // The node's reset comes through a two-flop synchronizer. It acts at an
+  // edge when cfg_rst_n was low two edges before, and the node's state is
+  // known from the first such edge.
+  bit [1:0] port_low = '0;
+  bit node_resets = 0;
+  bit node_known = 0;
 
   // Beats the node sampled at the last two edges, and their kinds. The node
   // presents a beat two edges after sampling it, since a command beat waits
@@ -82,11 +90,14 @@ module age_ring_master (
     if (!node_in_reset && was_in_reset) release_cycle = cycle;
     was_in_reset = node_in_reset;
 
+    node_resets = port_low[1];
+    port_low = {port_low[0], node_in_reset};
+
     if (logging && rr_out_valid === 1'b1) output_log.push_back(rr_out_data);
 
     // Output of the beat sampled two edges ago. A command beat counts as
     // followed when the beat after it was valid, since that is its data beat.
-    checking = checks_on && !node_in_reset && cycle > release_cycle + 4;
+    checking = checks_on && node_known;
     if (checks_on && node_in_reset && cycle > reset_cycle + 3 && rr_out_valid)
       error("rr_out_valid high while cfg_rst_n is asserted");
     if (checking) begin
@@ -112,8 +123,18 @@ module age_ring_master (
       end
     end
 
+    // A reset edge drops the beat on its way out and the one arriving
+    if (node_resets) begin
+      node_known = 1;
+      sampled_valid = 0;
+      sampled_command = 0;
+      sampled_read_data = 0;
+      in_valid = 0;
+    end
+
     // Kind of the beat the node samples now
     command_beat = in_valid && (!sampled_valid || !sampled_command);
+    if (command_beat) command_cycle = cycle;
     held_valid = sampled_valid;
     held_data = sampled_data;
     held_command = sampled_command;
@@ -136,6 +157,14 @@ module age_ring_master (
 
   task automatic idle(input int cycles);
     repeat (cycles) drive(1'b0, '0);
+  endtask
+
+  // Idle cycle with chosen data, for checks that the node ignores it
+  task automatic drive_idle(input logic [31:0] data);
+    @(posedge cfg_clk);
+    #1;
+    rr_in_valid <= 1'b0;
+    rr_in_data <= data;
   endtask
 
   // Two beats and a gap, then the reply of the data beat
@@ -164,15 +193,17 @@ module age_ring_master (
     packet(command(OP_READ, 5'd0, address), 32'($urandom), value);
   endtask
 
-  // Command beats alone, each followed by an idle cycle, and every beat that
-  // comes out for them. Beats are logged at any latency, so a node that
-  // presents them early is still judged on their contents.
-  task automatic lone_commands(input logic [31:0] beats [$], output logic [31:0] passed [$]);
+  // Command beats alone, each followed by an idle cycle that carries
+  // idle_data, and every beat that comes out for them. Beats are logged at
+  // any latency, so a node that presents them early is still judged on their
+  // contents.
+  task automatic lone_commands(input logic [31:0] beats [$], input logic [31:0] idle_data,
+                               output logic [31:0] passed [$]);
     output_log.delete();
     logging = 1;
     foreach (beats[i]) begin
       drive(1'b1, beats[i]);
-      drive(1'b0, '0);
+      drive_idle(idle_data);
     end
     repeat (4) @(posedge cfg_clk);
     #1;

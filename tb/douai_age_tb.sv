@@ -2457,6 +2457,7 @@ module douai_age_tb;
     logic [4:0] old_hops;
     logic [4:0] new_hops;
     int lost_count;
+    longint edge_number;
     power_up_random();
     reg_write(REG_TILE, 32'd6);
     settle();
@@ -2490,6 +2491,23 @@ module douai_age_tb;
       end
       $display("start with cfg_rst_n at cycle %0d: %0d own segments on channel 0", k,
                down_own_tails[0] - tails_before[0]);
+    end
+
+    // Read at the first edge that the node takes beats, the third after
+    // cfg_rst_n rises. The second pass puts a read command at the second edge
+    // as well, which the node must not take.
+    for (int early = 0; early < 2; early++) begin
+      cfg_reset(4);
+      if (early) u_ring.drive(1'b1, u_ring.command(OP_READ, 5'd0, REG_TILE));
+      else u_ring.idle(1);
+      u_ring.read(REG_ID, value);
+      edge_number = u_ring.command_cycle - u_ring.release_cycle + 1;
+      $display("ID read from cfg_clk edge %0d after cfg_rst_n rose, beat at edge 2 %0d: %h", edge_number, early,
+               value);
+      if (edge_number != 3)
+        error($sformatf("read command beat taken at cfg_clk edge %0d after cfg_rst_n rose", edge_number));
+      if (value !== ID_VALUE) error($sformatf("ID read at the first edge after cfg_rst_n returned %h", value));
+      cfg_cycles(20);
     end
 
     // A register write is applied once or not at all
@@ -2675,10 +2693,12 @@ module douai_age_tb;
     reg_check(REG_HOPS, 32'h0A, 32'h1F, "HOPS after foreign, done, lone and odd-op packets");
     reg_check(REG_CFG_ERR, 32'd0, '1, "CFG_ERR after spaced writes");
 
-    // Lone read and write command beats, for this node and for another
+    // Lone read and write command beats, for this node and for another. The
+    // idle cycles carry a TILE value other than 0x09, so a node that took the
+    // idle beat as a write would always show it.
     lone_beats = {32'h4000_0008, 32'h8000_0008, 32'h4300_5A0B, 32'h8300_A50B};
     lone_expected = {32'h4000_0008, 32'h8000_0008, 32'h4200_5A0B, 32'h8200_A50B};
-    u_ring.lone_commands(lone_beats, lone_passed);
+    u_ring.lone_commands(lone_beats, 32'h16, lone_passed);
     if (lone_passed.size() != lone_beats.size())
       error($sformatf("%0d lone command beats came out as %0d beats", lone_beats.size(), lone_passed.size()));
     foreach (lone_passed[i]) begin
