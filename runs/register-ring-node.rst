@@ -127,6 +127,12 @@ Top
 
 The top was synthesized with the fixed node (55,361 cells, against 55,342
 at release 1.0) and placed beside the partition. Its tree stage began once the partition's views existed (the
-stage takes them as inputs) and took 1,108 s. Its global route with repair
-was running when this record was written, so no top figure with the fixed
-node exists yet, and the top has not been signed off with it.
+stage takes them as inputs) and took 1,108 s, with no hold buffer on the
+four receive chains' scan inputs. In the global-route stage the first
+route ended with 1,192 overflowing edges (M6 561, M5 312, M4 165, M7 153),
+and the estimates before repair read -382.4 ps of setup and -214.0 ps of
+hold over both corners. The electrical repair inserted 1,325 buffers on 707
+nets in about 80 minutes, and setup repair took the estimate to +5.2 ps.
+Hold repair on 1,035 endpoints (worst -102.6 ps, on a crossbar scan input)
+was still running when this record was written, so no routed top with the
+fixed node exists yet, and the top has not been signed off with it.
