@@ -14,7 +14,7 @@ age_channel,hold_slack_ns,0.003011
 age_channel,max_delays_ns,1
 age_channel,multicycles,-1
 age_channel,period_ns,1
-age_channel,power_mw,14.5897
+age_channel,power_mw,14.6046
 age_channel,setup_slack_ns,0
 age_channel,synth_cells,29906
 age_channel,timed_endpoints,20488
