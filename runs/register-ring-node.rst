@@ -133,6 +133,15 @@ route ended with 1,192 overflowing edges (M6 561, M5 312, M4 165, M7 153),
 and the estimates before repair read -382.4 ps of setup and -214.0 ps of
 hold over both corners. The electrical repair inserted 1,325 buffers on 707
 nets in about 80 minutes, and setup repair took the estimate to +5.2 ps.
-Hold repair on 1,035 endpoints (worst -102.6 ps, on a crossbar scan input)
-was still running when this record was written, so no routed top with the
-fixed node exists yet, and the top has not been signed off with it.
+Hold repair on 1,035 endpoints began at -102.6 ps (a crossbar scan input,
+``u_bank_xbar/row_data_q[128]`` pin SI) and -29,048 ps in all. It ran 1,220
+iterations, about two hours, most of them at -76.8 ps on that one pin,
+inserted and took out buffers many times, and ended with 9 hold buffers at
+-13.3 ps (``u_bank_xbar/row_data_q[287]`` pin D; RSZ-0064, left to the
+ECO). The estimates after the stage's incremental route read -129.3 ps of
+setup (-481.8 ps in all) and -39.8 ps of hold (a bank's write data), and one
+pin at 783.9 ps of slew on a crossbar read-data net whose route the
+estimate misses (EST-0026). The stage was stopped once in its hold repair
+and run again from its start in the same build (``make finish-douai_age``);
+the second run gave the same figures as far as the first had gone, and took
+13,966 s, against 7,673 s for the stage in the release run.
