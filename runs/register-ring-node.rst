@@ -145,3 +145,11 @@ estimate misses (EST-0026). The stage was stopped once in its hold repair
 and run again from its start in the same build (``make finish-douai_age``);
 the second run gave the same figures as far as the first had gone, and took
 13,966 s, against 7,673 s for the stage in the release run.
+
+The detailed route (12 threads) started from 24,040 markers after its first
+pass and ended with none after 4,895 s (peak 24.6 GB), with 871,907 um of
+wire and 749,007 vias, against 23,098 markers and 3,704 s in the release
+run. The ECO's first round then began and was running when this record
+was last written; the ECO's second round, the
+threshold-voltage stage, the lane step, the GDS and the top's sign-off run
+were not reached.
