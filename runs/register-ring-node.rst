@@ -149,7 +149,76 @@ the second run gave the same figures as far as the first had gone, and took
 The detailed route (12 threads) started from 24,040 markers after its first
 pass and ended with none after 4,895 s (peak 24.6 GB), with 871,907 um of
 wire and 749,007 vias, against 23,098 markers and 3,704 s in the release
-run. The ECO's first round then began and was running when this record
-was last written; the ECO's second round, the
+run. The ECO's first round then began. Its repairs ended and its route was
+running when a stop ended the run; the ECO's second round, the
 threshold-voltage stage, the lane step, the GDS and the top's sign-off run
-were not reached.
+were not reached, and the build folder was gone at the next start.
+
+Second rebuild from an empty build
+----------------------------------
+
+The build folder was empty again, so both levels were built anew from the
+committed files at commit ``f048abf`` with ``make -j2 finish-douai_age``
+(partition stages at 4 threads and its routes at 8, the top's at 8 and 12).
+
+Partition stage times from the logs: synthesis 94 s, placement 516 s, tree
+175 s, global route 758 s, detailed route 3,421 s, ECO repair 157 s (func)
+and 74 s (shift), the ECO's re-route 4,224 s, the four threshold-voltage
+sessions 54 to 62 s each, views 42 to 45 s each. The partition's views were
+written about three hours after the start. ``signoff run
+signoff/age_channel.toml -j 6`` on its database, without ``--record``::
+
+    SIGNOFF PASS age_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    cell_area_um2=4331.7 wire_length_um=2.051e+05 power_mw=14.605 setup_slack_ns=0 hold_slack_ns=0.003011
+
+``make THREADS=4 flat-timing-age_channel scan-shift-age_channel
+check-layout-age_channel`` on the same database::
+
+    PASS tx_lanes_setup_slow_ps: 6.8
+    PASS tx_lanes_hold_slow_ps: 6.8
+    FLAT TIMING PASS
+    SCAN PASS: age_channel: 4 chains shifted for 1874 cycles in 129 s
+    PASS slvt: 0.5% of 30536 cells, 14131 LVT, 16265 RVT, 140 SLVT, limit 25%
+    PASS utilization: 57.1% at the start against the outline's 58% +/- 2, 59.0% at the end
+
+Every figure equals the run at commit ``2491b7a`` above, and ``make
+picture-age_channel`` drew the same file as the committed picture. So the
+partition repeats exactly from an empty build at its pinned thread counts.
+
+The top was synthesized (149 s) and placed (883 s, 53,479 um2, 54%) beside
+the partition. Its tree began when the views existed and took 1,511 s,
+longer than the 1,108 s above because the partition's sign-off and own
+checks ran beside it. Its global-route stage began at about 3 h 35 min
+after the start, and was running when this record was last written.
+
+Cause of the long hold repair at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe outside the flow read the top's tree database (``4_cts.odb``) with
+the global-route stage's settings up to its first global route and its
+estimate, with no repair, and reported the hold and setup paths to the scan
+input at which the repair stayed (``u_bank_xbar/row_data_q[128]`` pin SI).
+At FF its hold slack reads -53.4 ps and at SS -19.6 ps. The data path is
+short (the previous flop of the chain, ``row_data_q[2]``, through one
+buffer), and the capture clock is late: the flop's clock pin is driven by
+``clock_delay_0_9``, the last of the tree's four delay buffers on that
+branch, with 35.8 fF of wire and 112 ps of wire delay at FF (120 ps at
+SS), and the clock pin's slew reads 352 ps at FF and 381 ps at SS. The
+delay buffers stand beside the leaf buffer that feeds them, at (125.3,
+41.6) um, while the flop is at (168.0, 46.2) um, 47 um away in Manhattan
+distance, across the crossbar. The length of that net's global route was
+not read. Of the tree's 1,897 delay buffers, this is the only one with
+a load over 40 um away. Setup on the path reads +933 ps at SS, far more than
+the hold miss; the hold buffers have to make up for a late capture clock
+whose delay the repair does not change.
+
+This shows why that input's hold miss is the worst. Why the repair there
+inserted and took out buffers so many times was not found: the repair's
+own trace was not switched on. It has not been tried whether moving the delay buffer, or a clock
+buffer midway on that net, shortens the repair, since either changes the
+tree and every stage after it, so the flow is left as it is. After
+detailed routing, the ECO's clock step (``eco_clock.tcl``) sizes a clock
+driver whose pins are slow on the extracted wires, and moves it to the
+middle of its loads if they stay over 45 ps at SS; what it does with this
+net has not been seen, since no top run of this commit has reached it.
