@@ -190,7 +190,20 @@ The top was synthesized (149 s) and placed (883 s, 53,479 um2, 54%) beside
 the partition. Its tree began when the views existed and took 1,511 s,
 longer than the 1,108 s above because the partition's sign-off and own
 checks ran beside it. Its global-route stage began at about 3 h 35 min
-after the start, and was running when this record was last written.
+after the start and was cut by a stop during its hold repair.
+
+The build folder survived the stop. In a new checkout of the same commit,
+``make -j2 finish-douai_age`` found every earlier stage up to date by its
+content stamps and went on from the start of the top's global-route stage.
+The stage repeated the first top run above at every figure read from its
+log: 1,192 overflowing edges after the first route, -382.35 ps of setup and
+-213.99 ps of hold before repair, 1,325 buffers on 707 nets, a hold repair
+of 1,220 iterations that stayed at -76.814 ps on the same scan input for
+most of them, 9 hold buffers at -13.289 ps (RSZ-0064), and after the
+incremental route -129.25 ps of setup (-481.81 ps in all), -39.75 ps of
+hold and the same 783.93 ps slew pin (EST-0026). It took 14,452 s. The
+detailed route began at once and was running when this record was last
+written.
 
 Cause of the long hold repair at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
