@@ -362,3 +362,13 @@ lines.
      - 0 (router and sign-off)
      - 4,331.7
      - ``register-ring-node.rst``
+   * - the same partition from an empty build a third time (commit ``70cc83d``)
+     - ``age_channel``
+     - GDS, sign-off (SIGNOFF PASS, record 22 of 22), own checks
+     - 0.0 (the latch's input); lanes +6.8
+     - 0
+     - +6.8 (SS, lanes), +3.0 (FF)
+     - none
+     - 0 (router and sign-off)
+     - 4,331.7
+     - ``register-ring-node.rst``

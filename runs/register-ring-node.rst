@@ -202,8 +202,12 @@ of 1,220 iterations that stayed at -76.814 ps on the same scan input for
 most of them, 9 hold buffers at -13.289 ps (RSZ-0064), and after the
 incremental route -129.25 ps of setup (-481.81 ps in all), -39.75 ps of
 hold and the same 783.93 ps slew pin (EST-0026). It took 14,452 s. The
-detailed route began at once and was running when this record was last
-written.
+detailed route (12 threads) began at once and, from the same 24,040 markers
+after its first pass, ended with none after 5,072 s, with the same 871,907 um
+of wire and 749,007 vias as the first top run. The ECO's first round then
+began and was cut by a stop in its repairs; the build folder was gone at the
+next start, so the ECO's rounds, the threshold-voltage stage, the lane step,
+the GDS and the top's sign-off run were again not reached.
 
 Cause of the long hold repair at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,3 +239,48 @@ detailed routing, the ECO's clock step (``eco_clock.tcl``) sizes a clock
 driver whose pins are slow on the extracted wires, and moves it to the
 middle of its loads if they stay over 45 ps at SS; what it does with this
 net has not been seen, since no top run of this commit has reached it.
+
+Third rebuild from an empty build
+---------------------------------
+
+The build folder was gone again, so both levels were built anew with ``make
+-j2 finish-douai_age`` at commit ``70cc83d``, whose stamped inputs (RTL,
+constraints, flow scripts and settings) are those of commit ``f048abf``, at
+the same thread counts. Most stages took less time than in the runs above
+(the partition's detailed route 1,794 s against 3,421 s); the logs do not
+say why, and no figure read from them changed.
+
+Partition stage times from the logs: synthesis 49 s, placement 408 s, tree
+104 s, global route 484 s, detailed route 1,794 s, ECO repair 73 s (func)
+and 42 s (shift), the ECO's re-route 1,783 s, the four threshold-voltage
+sessions 25 to 27 s each, views 23 to 29 s each. The views were written
+1 h 28 min after the start. ``signoff run signoff/age_channel.toml -j 6`` on
+its database, without ``--record``::
+
+    SIGNOFF PASS age_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    cell_area_um2=4331.7 wire_length_um=2.051e+05 power_mw=14.605 setup_slack_ns=0 hold_slack_ns=0.003011
+
+``make THREADS=4 flat-timing-age_channel scan-shift-age_channel
+check-layout-age_channel`` on the same database::
+
+    PASS tx_lanes_setup_slow_ps: 6.8
+    PASS tx_lanes_hold_slow_ps: 6.8
+    FLAT TIMING PASS
+    SCAN PASS: age_channel: 4 chains shifted for 1874 cycles in 65 s
+    PASS slvt: 0.5% of 30536 cells, 14131 LVT, 16265 RVT, 140 SLVT, limit 25%
+    PASS utilization: 57.1% at the start against the outline's 58% +/- 2, 59.0% at the end
+
+These are the figures of the two partition runs above, and ``make
+picture-age_channel`` drew the same file as the committed picture.
+
+The top was synthesized (83 s) and placed (738 s) beside the partition, and
+its tree took 671 s once the partition's views existed. Its global-route
+stage began 1 h 43 min after the start and, as far as its log had gone when
+this record was last written, repeated the two top runs above: 1,192
+overflowing edges after the global route (8 min 44 s), -382.35 ps of setup
+and -213.99 ps of hold before repair, 1,325 buffers on 707 nets, and a hold
+repair that began at -102.594 ps and stayed at -76.814 ps on the same scan
+input (``u_bank_xbar/row_data_q[128]`` pin SI). The repair was at its
+800th iteration (-1,770.6 ps of hold in all, against 1,220 iterations in the
+runs above) 5 h 3 min after the start, when this record was last written.
