@@ -276,11 +276,14 @@ picture-age_channel`` drew the same file as the committed picture.
 
 The top was synthesized (83 s) and placed (738 s) beside the partition, and
 its tree took 671 s once the partition's views existed. Its global-route
-stage began 1 h 43 min after the start and, as far as its log had gone when
-this record was last written, repeated the two top runs above: 1,192
+stage began 1 h 43 min after the start and
+repeated the two top runs above at every figure read from its log: 1,192
 overflowing edges after the global route (8 min 44 s), -382.35 ps of setup
-and -213.99 ps of hold before repair, 1,325 buffers on 707 nets, and a hold
-repair that began at -102.594 ps and stayed at -76.814 ps on the same scan
-input (``u_bank_xbar/row_data_q[128]`` pin SI). The repair was at its
-800th iteration (-1,770.6 ps of hold in all, against 1,220 iterations in the
-runs above) 5 h 3 min after the start, when this record was last written.
+and -213.99 ps of hold before repair, 1,325 buffers on 707 nets, a hold
+repair of 1,220 iterations that began at -102.594 ps and stayed at
+-76.814 ps on the same scan input (``u_bank_xbar/row_data_q[128]`` pin SI)
+for most of them, 9 hold buffers at -13.289 ps (RSZ-0064), and after the
+incremental route -129.25 ps of setup (-481.81 ps in all), -39.75 ps of
+hold and the same 783.93 ps slew pin (EST-0026). It took 12,754 s. The
+top's detailed route began at once, 5 h 19 min after the start, and was
+running when this record was last written.
