@@ -20,7 +20,7 @@ age_channel,synth_cells,29906
 age_channel,timed_endpoints,20488
 age_channel,wire_length_um,205097
 douai_age,bench_channel_flits_per_cycle,1
-douai_age,bench_forward_latency_cycles,7.3
+douai_age,bench_forward_latency_cycles,7.8
 douai_age,bench_landed_elements_per_cycle,28.43
 douai_age,bench_load_fp8_elements_per_cycle,16
 douai_age,bench_load_sparse_elements_per_cycle,14.35
