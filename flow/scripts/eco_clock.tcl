@@ -23,9 +23,41 @@
 # them again.
 
 source [file dirname [info script]]/partition_clock.tcl
+# The nets that the extracted wires know, before this step changes any
+set extracted_nets [dict create]
+foreach net [$block getNets] {
+  dict set extracted_nets [$net getName] 1
+}
 lassign [partition_clock_insertion $build_dir/$partition/views/${partition}_slow.lib] tree_min tree_max
 set clock_partition_insertion [expr {($tree_min + $tree_max) / 2.0}]
 
+# The middle of the cells of some pins, in database units
+proc loads_middle {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+}
+# A clock buffer NAME of a master at (x, y), fed from a net, that drives the
+# given pins on a clock net NAME_out of its own
+proc clock_buffer_for {name master x y feed iterms} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
 proc clock_arrival {iterm} {
   set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   get_property [get_pins $name] arrival_max_rise
@@ -505,33 +537,14 @@ if {$eco_round >= 2} {
         [$driver getName] $slew $output_slew [llength $far] $loads]
       continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $far {
-      set box [[$load getInst] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set x [expr {round($sum_x / [llength $far])}]
-    set y [expr {round($sum_y / [llength $far])}]
+    lassign [loads_middle $far] x y
     if {[inside_macro $x $y]} {
       utl::info FLW 84 [format "%s: its far loads' middle on a macro; not split" [$driver getName]]
       continue
     }
     set feed [[$driver findITerm A] getNet]
     set output [[$driver findITerm Y] getNet]
-    set name [$driver getName]_split
-    set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $feed
-    set copy_output [odb::dbNet_create $block ${name}_out]
-    $copy_output setSigType CLOCK
-    [$copy findITerm Y] connect $copy_output
-    foreach load $far {
-      $load disconnect
-      $load connect $copy_output
-    }
+    clock_buffer_for [$driver getName]_split [$driver getMaster] $x $y $feed $far
     foreach net [list $feed $output] {
       if {[lsearch -exact $refeed_nets [$net getName]] < 0} {
         lappend refeed_nets [$net getName]
@@ -543,13 +556,115 @@ if {$eco_round >= 2} {
   }
 }
 
+# Every input on a clock net against the electrical slew limit of 320 ps, tree
+# buffers' inputs as well as registers' clock pins, which the sizing above and
+# the resizer's repairs do not reach. A clock net whose worst input passes
+# 160 ps at SS on the extracted wires, half the limit since the route after
+# this round may lengthen a changed net, is mended at its driver: a driver
+# whose own output slew is over half that input's is too weak and takes the
+# clock buffer with the drive for the target; otherwise the wire is too long,
+# and the inputs over the target go to a new clock buffer (BUFx12f) halfway
+# along the way from the driver to their middle, off the macros, which then
+# drives them on half the wire. The nets changed keep no extracted wires.
+set clock_slew_target 160.0
+set clock_slew_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# The point nearest the middle of the way from one point to another, first along
+# y and then x, or first x and then y, that is not on a macro; "" if none is
+proc halfway_point {from_x from_y to_x to_y} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set step [ord::microns_to_dbu 2.0]
+  for {set offset 0} {$offset <= $length / 2} {incr offset $step} {
+    foreach along [list [expr {$length / 2 + $offset}] [expr {$length / 2 - $offset}]] {
+      foreach y_first {1 0} {
+        set vertical [expr {abs($to_y - $from_y)}]
+        set horizontal [expr {abs($to_x - $from_x)}]
+        set sign_x [expr {$to_x >= $from_x ? 1 : -1}]
+        set sign_y [expr {$to_y >= $from_y ? 1 : -1}]
+        if {$y_first} {
+          set y [expr {$from_y + $sign_y * min($along, $vertical)}]
+          set x [expr {$from_x + $sign_x * max(0, $along - $vertical)}]
+        } else {
+          set x [expr {$from_x + $sign_x * min($along, $horizontal)}]
+          set y [expr {$from_y + $sign_y * max(0, $along - $horizontal)}]
+        }
+        if {![inside_macro $x $y]} {
+          return [list $x $y]
+        }
+      }
+    }
+  }
+  return ""
+}
+set clock_slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] > 0 || ![dict exists $extracted_nets [$net getName]]
+      || [lsearch -exact $refeed_nets [$net getName]] >= 0} {
+    continue
+  }
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || [[$output getInst] isDoNotTouch] || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+    continue
+  }
+  set slow {}
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [[$output getInst] getName]/Y]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_target} {
+      lappend slow [sta::sta_to_db_pin $pin]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {[llength $slow] > 0} {
+    lappend clock_slow_nets [list $net [$output getInst] $slow $worst]
+  }
+}
+set clock_slew_sized 0
+set clock_slew_repeated 0
+foreach entry $clock_slow_nets {
+  lassign $entry net driver slow worst
+  set output_slew [get_property [get_pins [$driver getName]/Y] slew_max]
+  set drive [drive_strength [[$driver getMaster] getName]]
+  if {$output_slew > $worst / 2.0 && $drive < [drive_strength [[lindex $clock_buffers end] getName]]} {
+    set needed [expr {$drive * $worst / $clock_slew_target}]
+    set choice [lindex $clock_buffers end]
+    foreach master $clock_buffers {
+      if {[drive_strength [$master getName]] >= $needed} {
+        set choice $master
+        break
+      }
+    }
+    utl::info FLW 92 [format "%s: clock net inputs up to %.1f ps, %.1f ps at its output; %s to %s" \
+      [$driver getName] $worst $output_slew [[$driver getMaster] getName] [$choice getName]]
+    $driver swapMaster $choice
+    incr clock_slew_sized
+    continue
+  }
+  lassign [$driver getLocation] from_x from_y
+  set point [halfway_point $from_x $from_y {*}[loads_middle $slow]]
+  if {$point eq ""} {
+    utl::warn FLW 93 [format "%s: clock net inputs up to %.1f ps, no free point on the way to them" [$driver getName] $worst]
+    continue
+  }
+  set name [$driver getName]_slew_eco$clock_added
+  incr clock_added
+  clock_buffer_for $name $clock_slew_master {*}$point $net $slow
+  lappend refeed_nets [$net getName]
+  utl::info FLW 94 [format "%s: %d clock net inputs up to %.1f ps (%.1f ps at its output) moved to %s at (%.1f, %.1f)" \
+    [$driver getName] [llength $slow] $worst $output_slew $name [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]]
+  incr clock_slew_repeated
+}
+utl::info FLW 95 "clock nets over $clock_slew_target ps at an input: $clock_slew_sized drivers sized up, $clock_slew_repeated repeaters added"
+
 # The re-fed branches from their new placement. The net that a head left and the
 # net that a chain joins keep no extracted wires: on the fifth route's second ECO
 # the spine's old feed net was read with its wire to the destroyed head, and the
 # leaves below that net, balanced on it, came 90 to 125 ps early once routed
 # (-69.8 ps of setup at SS on the crossbar's read data). Everything is then
 # measured again.
-if {$refeeds > 0 || $clock_moved > 0 || $clock_split > 0} {
+if {$refeeds > 0 || $clock_moved > 0 || $clock_split > 0 || $clock_slew_sized > 0 || $clock_slew_repeated > 0} {
   set clock_spef $build_dir/$level/5_3_eco_clock.spef
   spef_without $spef $clock_spef $refeed_nets
   read_clock_parasitics

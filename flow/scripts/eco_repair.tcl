@@ -113,17 +113,23 @@ proc slew_violators {} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"
+        || [string match eco_pin_net* [$net getName]]} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] isBlock] || [[$driver getInst] isDoNotTouch]} {
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
       continue
     }
     set ratio [expr {$slew / $limit}]
     set inst [$driver getInst]
+    # A partition's output pin is kept by its pin
+    set pin_driver [$inst isBlock]
+    if {$pin_driver} {
+      set inst $driver
+    }
     if {![dict exists $drivers $inst] || [lindex [dict get $drivers $inst] 0] < $ratio} {
-      dict set drivers $inst [list $ratio $net]
+      dict set drivers $inst [list $ratio $net $pin_driver]
     }
   }
   return $drivers
@@ -134,6 +140,25 @@ proc faster_threshold {master} {
   }
   set faster [[ord::get_db] findMaster ${stem}L]
   expr {$faster eq "NULL" ? "" : $faster}
+}
+# A BUFx6f at (x, y) between an output pin and its net, named PREFIX_buffer and
+# PREFIX_net with the first free index from INDEX on, which it returns. The
+# names skip those of an earlier ECO round's buffers. (insert_buffer stopped
+# with a segmentation fault in its naming here.)
+proc buffer_output {output net prefix index x y} {
+  global block
+  while {[$block findInst ${prefix}_buffer$index] ne "NULL" || [$block findNet ${prefix}_net$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${prefix}_buffer$index]
+  set short [odb::dbNet_create $block ${prefix}_net$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $output disconnect
+  $output connect $short
+  [$buffer findITerm A] connect $short
+  [$buffer findITerm Y] connect $net
+  return $index
 }
 proc upsize_slew_drivers {target_share} {
   global block
@@ -148,7 +173,21 @@ proc upsize_slew_drivers {target_share} {
     }
     set changed 0
     dict for {inst entry} $drivers {
-      lassign $entry ratio net
+      lassign $entry ratio net pin_driver
+      # A partition's output pin drives the top's wire with the partition's own
+      # port cell, which no repair here can size. A buffer goes at the pin, on
+      # the strip's edge, and takes the wire; legalisation sets it in the
+      # nearest free row. The short net from the pin to that buffer is not
+      # buffered again.
+      if {$pin_driver} {
+        lassign [$inst getAvgXY] found x y
+        set name_index [buffer_output $inst $net eco_pin $name_index $x $y]
+        utl::info FLW 91 [format "%s/%s: slew %.2f times the target, buffer eco_pin_buffer%d at the pin" \
+          [[$inst getInst] getName] [[$inst getMTerm] getName] $ratio $name_index]
+        incr buffered
+        incr changed
+        continue
+      }
       set ratio [expr {$ratio / $target_share}]
       set master [$inst getMaster]
       set name [$master getName]
@@ -211,22 +250,8 @@ proc upsize_slew_drivers {target_share} {
         incr changed
       } else {
         # Largest and fastest already: a buffer beside the driver takes the wire.
-        # (insert_buffer stopped with a segmentation fault in its naming here.)
-        # The names skip those of an earlier ECO round's buffers.
-        set output [$net getFirstOutput]
-        while {[$block findInst eco_slew_buffer$name_index] ne "NULL"
-               || [$block findNet eco_slew_net$name_index] ne "NULL"} {
-          incr name_index
-        }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] eco_slew_buffer$name_index]
-        set short [odb::dbNet_create $block eco_slew_net$name_index]
         lassign [$inst getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        $output disconnect
-        $output connect $short
-        [$buffer findITerm A] connect $short
-        [$buffer findITerm Y] connect $net
+        set name_index [buffer_output [$net getFirstOutput] $net eco_slew $name_index $x $y]
         incr buffered
         incr changed
       }
