@@ -372,3 +372,26 @@ lines.
      - 0 (router and sign-off)
      - 4,331.7
      - ``register-ring-node.rst``
+   * - the ECO's slew steps outside the flow, on an early tree database of
+       the top (placement of commit ``bda950e``, the partition's tree-stage
+       views)
+     - ``douai_age``
+     - tree, and the ECO's slew steps on its placement estimates
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not read
+     - ``douai_age-slew.rst``
+   * - the same partition from an empty build with the ECO scripts of
+       commit ``a636115``
+     - ``age_channel``
+     - GDS, sign-off (SIGNOFF PASS, record 22 of 22), own checks
+     - 0.0 (the latch's input); lanes +6.8
+     - 0
+     - +6.8 (SS, lanes), +3.0 (FF)
+     - none
+     - 0 (router and sign-off)
+     - 4,331.7
+     - ``douai_age-slew.rst``

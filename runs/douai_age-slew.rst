@@ -1,0 +1,155 @@
+Top: slew over the limit at commit 36f13e6
+==========================================
+
+A sign-off run of commit ``36f13e6`` from a clean checkout, made outside
+this repository's run records, built both levels to their end with the
+register ring node's fix (``make signoff``). Its database is not kept here,
+and only the lines below were read from its report. The top's sign-off
+failed on items that ``signoff/pending`` does not cover::
+
+    douai_age:electrical:slew/func/SS: 2 pins over; worst u_config/_843_/A1 0.3546 ns (at most 0.32), clkbuf_3_0_0_clk_core_west/A 0.3362 ns (at most 0.32)
+    douai_age:electrical:slew/func/TT: 1 pins over; worst clkbuf_3_0_0_clk_core_west/A 0.3288 ns (at most 0.32)
+    douai_age:electrical:slew/func/FF: 1 pins over; worst clkbuf_3_0_0_clk_core_west/A 0.3269 ns (at most 0.32)
+    douai_age:electrical: 3 more items fail
+    douai_age:record:bench_forward_latency_cycles: 7.8, recorded as 7.3 (within 0.146)
+
+Record
+------
+
+The record still held release 1.0's forward latency. The bench gives 7.8
+cycles since the TAIL rule (commits ``cd8d882`` and ``12e6055``), as the
+partition's record and the README already said. ``signoff run
+signoff/douai_age.toml --only bench --record`` renewed the top's six bench
+figures (16 of 16 bench items passed, 86 s); only
+``bench_forward_latency_cycles`` changed, from 7.3 to 7.8.
+
+The two pins
+------------
+
+``u_config/_843_`` is an AO21x1 (RVT) whose A1 is the only load of
+``channel_errors[0]``, driven by the ``errors[0]`` pin of ``u_ch0``. The
+ECO's slew repair sized only the top's own drivers and passed over a net
+whose driver is a partition's pin, so nothing there could mend it.
+
+``clkbuf_3_0_0_clk_core_west`` is a copy of the tree buffer
+``clkbuf_3_0_0_clk_core`` that the tree stage (``cts.tcl``) makes for that
+buffer's sinks more than 40 um to its west, fed from the buffer's own input
+net. The ECO's clock steps judged the slew of the registers' clock pins
+only, and the resizer leaves clock nets alone, so no step judged a tree
+buffer's input.
+
+To see the two nets before routing, they were read on the tree database
+of the fourth rebuild (below), whose stages up to the tree take the same
+inputs as those of commit ``36f13e6`` (earlier rebuilds repeated each
+other's figures there), with ``set_wire_rc -clock -layer M5`` and placement
+estimates at SS::
+
+    clkbuf_3_0_0_clk_core_west BUFx12f_ASAP7_75t_L at (124.7, 22.1)
+      net clknet_2_0_0_clk_core_west driver clkbuf_2_0_0_clk_core_west BUFx12f_ASAP7_75t_L at (167.5, 24.3)
+        load clkbuf_3_0_0_clk_core/A at (206.7, 26.2) slew 32.6
+        load clkbuf_3_0_0_clk_core_west/A at (124.7, 22.1) slew 33.3
+    u_config/_843_ at (245.3, 114.8)
+      net channel_errors\[0\] driver u_ch0 age_channel at (4.0, 174.8)
+        load u_config/_843_/A1 AO21x1_ASAP7_75t_R at (245.3, 114.8) slew 83.1
+    errors[0] pin at (248.5, 174.9)
+
+Both inputs are far inside the limit there, so the slew of the failed run
+came with its routes: at 329 to 336 ps at all three corners, the clock
+buffer's input is slow by its wire, not by its driver. Which stage gave
+those wires (the global route, an ECO round's incremental route of a
+changed net, or the last detailed route) was not seen, since neither
+routed database exists here.
+
+Changes
+-------
+
+Both go into each of the top's two ECO rounds, in the functional session,
+on the extracted wires of the route before it (commit ``a636115``):
+
+- ``eco_repair.tcl``: a slew violator whose net a partition's output pin
+  drives gets a BUFx6f (LVT) at that pin (``eco_pin_buffer*``), which
+  legalisation then sets in the nearest free row beside the strip, and
+  which drives the wire. The short net from the pin is not buffered again.
+  The target is that of the other drivers: the pins over 256 ps.
+- ``eco_clock.tcl``: every input on a clock net of the top, tree buffers'
+  and macros' as well as registers', is read against 160 ps at SS, half the
+  limit. A net over it is mended at its driver: a driver whose output slew
+  is over half the worst input's takes the clock buffer whose drive meets
+  the target; otherwise the inputs over the target move to a new BUFx12f
+  placed halfway from the driver to their middle, off the macros. This runs
+  before the clock balance, which then counts the new delays, and the nets
+  it changes keep no extracted wires.
+
+In the partition no driver is a partition pin, so its ECO does the same as
+before.
+
+Neither step can judge the wires of the last route after the second round.
+A net that the second round changes is routed once more, and a detour
+there is seen first by sign-off.
+
+Run outside the flow
+--------------------
+
+Neither step has run on a routed top. To see that both act and that their
+cells legalise, ``eco_repair.tcl`` in functional mode, second round, was run
+once, in a folder of its own, on a tree database of the top made early from
+the same placement with views of the partition's tree-stage database
+(``views.tcl`` with ``VIEW_SOURCE=4_cts``), with placement estimates
+written as SPEF in place of the extraction, the data target lowered from
+256 to 60 ps and the clock target from 160 to 40 ps, no incremental global
+route, and its legalisation, but not its setup and hold repair. The
+harness that did so was not committed. Its log::
+
+    [INFO FLW-0095] clock nets over 40.0 ps at an input: 18 drivers sized up, 6 repeaters added
+    [INFO FLW-0065] 660 leaves of the top's flops: 199 delay buffers added, 3 taken out
+    [INFO FLW-0061] slew drivers: 11126 sized up, 1339 to LVT, 2832 buffered
+    Total Placement Failures:          0
+
+with 335 partition pins buffered (``FLW-0091``), each once. Its check of
+which nets keep their wires was relaxed there, since the estimate's SPEF has
+no name map. Run again after the insertion code moved into procs, it gave
+the same lines.
+
+Fourth rebuild from an empty build
+----------------------------------
+
+The build folder was gone, so both levels were built anew, started at
+commit ``36f13e6`` with ``make -j2 views-age_channel place-douai_age`` and
+then ``make -j2 finish-douai_age``, at the pinned thread counts. The
+partition's ECO stages ran with the scripts of commit ``a636115``, which
+were in place before they began. Stage times were longer than in the third
+rebuild (run record on the register ring node), with the runs above beside
+them.
+
+Partition stage times from the logs: synthesis 77 s, placement 522 s, tree
+179 s, global route 1,007 s, detailed route 3,675 s, ECO repair 141 s
+(func) and 85 s (shift), the ECO's re-route 3,674 s, the four
+threshold-voltage sessions 43 to 49 s each, views 37 to 43 s each.
+``signoff run signoff/age_channel.toml -j 6`` on its database, without
+``--record``::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS age_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with the figures of the earlier partition runs (setup 0, hold +3.011 ps,
+14.605 mW, 2.051e+05 um of wire). ``make THREADS=4 flat-timing-age_channel
+scan-shift-age_channel check-layout-age_channel``::
+
+    PASS tx_lanes_setup_slow_ps: 6.8
+    PASS tx_lanes_hold_slow_ps: 6.8
+    FLAT TIMING PASS
+    SCAN PASS: age_channel: 4 chains shifted for 1874 cycles in 81 s
+    PASS slvt: 0.5% of 30536 cells, 14131 LVT, 16265 RVT, 140 SLVT, limit 25%
+    PASS utilization: 57.1% at the start against the outline's 58% +/- 2, 59.0% at the end
+
+and ``make picture-age_channel`` drew the committed picture again,
+unchanged. So the partition's ECO, whose slew repair now also looks for
+partition pins, gave the same partition.
+
+The top was synthesized (118 s) and placed (995 s) beside the partition,
+and its tree took 1,263 s once the partition's views existed (33 tree
+buffers for far sinks, 1,351 delay buffers, the top's leaves brought up to
+the latest partition at 469.0 ps). Its global-route stage began 3 h 29 min
+after the start and was running when this record was last written; in
+the earlier rebuilds that stage took 213 to 241 min, most of it in hold
+repair.
