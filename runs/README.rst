@@ -395,3 +395,14 @@ lines.
      - 0 (router and sign-off)
      - 4,331.7
      - ``douai_age-slew.rst``
+   * - the top on that partition's views, with the ECO scripts of commit
+       ``a636115``, continued after a stop in the same build folder
+     - ``douai_age``
+     - global route with repair, detailed route; the ECO's first round not finished
+     - -129.25 (global route, estimated)
+     - -481.81 (global route, estimated)
+     - -39.75 (global route, estimated)
+     - 1,192 (global route)
+     - 0 (router)
+     - not read
+     - ``douai_age-slew.rst``

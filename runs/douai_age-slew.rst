@@ -150,6 +150,22 @@ The top was synthesized (118 s) and placed (995 s) beside the partition,
 and its tree took 1,263 s once the partition's views existed (33 tree
 buffers for far sinks, 1,351 delay buffers, the top's leaves brought up to
 the latest partition at 469.0 ps). Its global-route stage began 3 h 29 min
-after the start and was running when this record was last written; in
-the earlier rebuilds that stage took 213 to 241 min, most of it in hold
-repair.
+after the start and was cut by a stop in its hold repair.
+
+The build folder survived the stop. In a new checkout of commit
+``38e561b``, whose stamped inputs are those of commit ``a636115``, ``make
+-j2 finish-douai_age`` found every earlier stage up to date by its content
+stamps and went on from the start of the top's global-route stage. That
+stage repeated the earlier rebuilds at every figure read from its log:
+1,192 overflowing edges after the global route, -382.35 ps of setup and
+-213.99 ps of hold before repair, 1,325 buffers on 707 nets, a hold repair
+of 1,220 iterations that stayed at -76.814 ps on the crossbar scan input
+``u_bank_xbar/row_data_q[128]`` pin SI for most of them, 9 hold buffers at
+-13.289 ps (RSZ-0064), and after the incremental route -129.25 ps of setup
+(-481.81 ps in all) and -39.75 ps of hold. It took 14,994 s, against 12,754
+to 14,452 s in the earlier rebuilds, and its database (``5_1_grt.odb``) was
+saved. The detailed route (12 threads) began at once and, from the same 24,040
+markers after its first pass, ended with none after 4,873 s, with the same
+871,907 um of wire and 749,007 vias as the earlier top runs. The ECO's first
+round (``eco_repair.tcl``) then began and was running when this record was
+last written, so the new slew steps have not yet run on a routed top.
