@@ -90,7 +90,7 @@ there is seen first by sign-off.
 Run outside the flow
 --------------------
 
-Neither step has run on a routed top. To see that both act and that their
+Before any routed top reached them, and to see that both act and that their
 cells legalise, ``eco_repair.tcl`` in functional mode, second round, was run
 once, in a folder of its own, on a tree database of the top made early from
 the same placement with views of the partition's tree-stage database
@@ -166,6 +166,31 @@ of 1,220 iterations that stayed at -76.814 ps on the crossbar scan input
 to 14,452 s in the earlier rebuilds, and its database (``5_1_grt.odb``) was
 saved. The detailed route (12 threads) began at once and, from the same 24,040
 markers after its first pass, ended with none after 4,873 s, with the same
-871,907 um of wire and 749,007 vias as the earlier top runs. The ECO's first
-round (``eco_repair.tcl``) then began and was running when this record was
-last written, so the new slew steps have not yet run on a routed top.
+871,907 um of wire and 749,007 vias as the earlier top runs.
+
+The ECO's first round then ran both new steps on the routed top's
+extracted wires, in its functional session (582 s). Lines read from its
+log (``5_3_eco_func.log``)::
+
+    [INFO FLW-0094] clkbuf_2_0_0_clk_core_west: 1 clock net inputs up to 357.2 ps (31.8 ps at its output) moved to clkbuf_2_0_0_clk_core_west_slew_eco0 at (147.6, 21.7)
+    [INFO FLW-0095] clock nets over 160.0 ps at an input: 0 drivers sized up, 1 repeaters added
+    [INFO FLW-0091] u_ch0/errors[0]: slew 1.41 times the target, buffer eco_pin_buffer0 at the pin
+    [INFO FLW-0061] slew drivers: 40 sized up, 17 to LVT, 23 buffered
+    [INFO FLW-0058] 1902 cells added or resized in func mode
+
+with five more partition pins buffered (``land_data`` bits of ``u_ch0``,
+``u_ch1`` and ``u_ch2``, 1.02 to 1.16 times the target). The net
+``clknet_2_0_0_clk_core_west`` is the one whose input
+``clkbuf_3_0_0_clk_core_west/A`` failed sign-off, and ``errors[0]`` of
+``u_ch0`` the pin whose load failed it. Which input of that clock net was at
+357.2 ps the log does not name.
+
+The same log warns (``FLW-0070``) that the slew repair found four input
+pins of the partitions by name in the resizer's report but not in the
+database (``store_rdata`` bits 1, 3 and 4 of ``u_ch0`` and bit 0 of
+``u_ch2``), in each of its four passes, so their drivers were not judged by
+that step. They were over the step's target of 256 ps at SS; whether they
+are over the limit of 320 ps was not read. The shift session added or
+resized 22 cells (260 s). The round's incremental route was running when
+this record was last written, and the second round, the threshold-voltage
+stage, the GDS and the top's sign-off had not run.
