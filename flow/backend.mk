@@ -44,7 +44,7 @@ $(1)_grt_inputs := $(FLOW_BUILD)/$(1)/4_cts.odb $(FLOW_SCRIPTS)/grt.tcl $(FLOW_S
 $(1)_route_inputs := $(FLOW_BUILD)/$(1)/5_1_grt.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/routing_setup.tcl \
   $(FLOW_SCRIPTS)/libraries.tcl
 $(1)_eco_inputs := $(FLOW_BUILD)/$(1)/5_2_route.odb $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco.tcl \
-  $(FLOW_SCRIPTS)/eco_vt.tcl \
+  $(FLOW_SCRIPTS)/eco_vt.tcl $(FLOW_SCRIPTS)/slew_report.tcl \
   $(FLOW_SCRIPTS)/routing_setup.tcl $$($(1)_timing_inputs) \
   $(if $(filter $(FLOW_TOP),$(1)),$(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/partition_clock.tcl \
     $(FLOW_SCRIPTS)/lane_top.sh $(FLOW_SCRIPTS)/lane_top.tcl scripts/flat_timing/session.tcl \

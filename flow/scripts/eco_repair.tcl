@@ -3,6 +3,7 @@
 # count from a register's clock pin.
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/slew_report.tcl
 set mode $::env(MODE)
 read_db $::env(ECO_INPUT)
 design_settings
@@ -97,33 +98,24 @@ proc drive_strength {name} {
   expr {$fraction eq "p" ? double("0.$digits") : double($digits)}
 }
 proc slew_violators {} {
-  global block
-  with_output_to_variable report {report_check_types -max_slew -violators}
   set drivers [dict create]
-  foreach line [split $report \n] {
-    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name limit slew]} {
-      continue
-    }
-    # The pin's own net: a pin inside a module sees its net by the module's name,
-    # which the flat block does not know
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-    if {$pin eq ""} {
-      utl::warn FLW 70 "slew violator $pin_name not found"
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"
+  foreach entry [slew_report_entries] {
+    lassign $entry pin_name limit slew net
+    if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"
         || [string match eco_pin_net* [$net getName]]} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+    if {$driver eq "NULL"} {
+      utl::warn FLW 98 "slew violator $pin_name: net [$net getName] is driven by a port, not mended here"
+      continue
+    }
+    if {[[$driver getInst] isDoNotTouch]} {
       continue
     }
     set ratio [expr {$slew / $limit}]
     set inst [$driver getInst]
-    # A partition's output pin is kept by its pin
+    # A partition's or macro's output pin is kept by its pin
     set pin_driver [$inst isBlock]
     if {$pin_driver} {
       set inst $driver
@@ -174,7 +166,7 @@ proc upsize_slew_drivers {target_share} {
     set changed 0
     dict for {inst entry} $drivers {
       lassign $entry ratio net pin_driver
-      # A partition's output pin drives the top's wire with the partition's own
+      # A partition's or macro's output pin drives the top's wire with its own
       # port cell, which no repair here can size. A buffer goes at the pin, on
       # the strip's edge, and takes the wire; legalisation sets it in the
       # nearest free row. The short net from the pin to that buffer is not

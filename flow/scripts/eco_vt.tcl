@@ -10,6 +10,7 @@
 # only to be slowed for hold.
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/slew_report.tcl
 read_db $build_dir/$level/6_final.odb
 design_settings
 set block [ord::get_db_block]
@@ -171,24 +172,20 @@ proc mend_paths {min_max step target guard} {
 proc mend_slew {} {
   global block slew_target hold_target
   set_max_transition $slew_target [current_design]
-  set report [file tempfile report_file]
-  close $report
-  report_check_types -max_slew -violators > $report_file
   set drivers {}
-  set file [open $report_file]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin_name]} {
-      set net [get_nets -of_objects [get_pins $pin_name]]
-      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [lindex [get_cells -of_objects $driver] 0]]
-        if {$inst ne "NULL" && [lsearch -exact $drivers $inst] < 0} {
-          lappend drivers $inst
-        }
+  foreach entry [slew_report_entries] {
+    set net [lindex $entry 3]
+    if {[$net getFirstOutput] eq "NULL"} {
+      puts $::log "slew [lindex $entry 0] on [$net getName], driven by a port, kept"
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [lsearch -exact $drivers $inst] < 0} {
+        lappend drivers $inst
       }
     }
   }
-  close $file
-  file delete $report_file
   foreach inst $drivers {
     set master [twin $inst 1]
     if {$master eq "NULL" || ![movable $inst]} {
