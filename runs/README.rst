@@ -398,11 +398,34 @@ lines.
    * - the top on that partition's views, with the ECO scripts of commit
        ``a636115``, continued after a stop in the same build folder
      - ``douai_age``
-     - global route with repair, detailed route; the ECO's first round not finished
+     - global route with repair, detailed route, the ECO's first round and
+       the second round's repairs; its last route cut by a stop, the build
+       folder lost
      - -129.25 (global route, estimated)
      - -481.81 (global route, estimated)
      - -39.75 (global route, estimated)
      - 1,192 (global route)
-     - 0 (router)
+     - 0 (router, first two routes)
+     - not read
+     - ``douai_age-slew.rst``
+   * - the partition from an empty build with the slew report reader of
+       commit ``da5b9a2``
+     - ``age_channel``
+     - GDS, sign-off (SIGNOFF PASS, record 22 of 22), own checks
+     - 0.0 (the latch's input); registers +28.0, lanes +6.8
+     - 0
+     - +6.8 (SS, lanes), +5.8 (FF)
+     - none
+     - 0 (router and sign-off)
+     - 4,331.8
+     - ``douai_age-slew.rst``
+   * - the top on that partition's views, same build
+     - ``douai_age``
+     - tree; global route running when recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
      - not read
      - ``douai_age-slew.rst``

@@ -191,6 +191,106 @@ database (``store_rdata`` bits 1, 3 and 4 of ``u_ch0`` and bit 0 of
 ``u_ch2``), in each of its four passes, so their drivers were not judged by
 that step. They were over the step's target of 256 ps at SS; whether they
 are over the limit of 320 ps was not read. The shift session added or
-resized 22 cells (260 s). The round's incremental route was running when
-this record was last written, and the second round, the threshold-voltage
-stage, the GDS and the top's sign-off had not run.
+resized 22 cells (260 s).
+
+The first round's incremental route ended with no violation in 5,011 s.
+The second round's functional session (699 s) read, from its log
+(``5_5_eco2_func.log``)::
+
+    [INFO FLW-0078] 8 drivers of the top's flops sized up for clock pin slew
+    [INFO FLW-0095] clock nets over 160.0 ps at an input: 0 drivers sized up, 0 repeaters added
+    [INFO FLW-0061] slew drivers: 13 sized up, 3 to LVT, 6 buffered
+    [INFO FLW-0058] 416 cells added or resized in func mode
+
+so no clock net input was over 160 ps on the first round's route. It
+warned ``FLW-0070`` again for the same four ``store_rdata`` pins and for
+``u_bank5/u_macro/wd_in[68]``, a memory's input. The shift session resized
+3 cells (328 s). The last incremental route was cut by a stop, and the
+build folder was lost after it, so this rebuild gave no GDS and no
+sign-off.
+
+Report reader
+-------------
+
+The four partition pins and the memory pin were passed over because the
+slew repair looked each name up with its brackets escaped: the timer prints
+a bus bit of a partition's or memory's pin as ``store_rdata[1]``, and
+``get_pins`` finds it only as printed. A small netlist in OpenROAD, with a
+``fakeram_256x64`` instance named ``u_bank5/u_macro`` and a buffer named
+``u_y/g[2].drv``, showed it: ``u_bank5/u_macro/wd_in[3]`` was found as
+printed and not escaped, and ``u_y/g[2].drv/A`` both ways. The
+threshold-voltage step read the same report and took only names with a
+slash, so it passed over ports.
+
+Commit ``da5b9a2`` gives both steps one reader (``slew_report.tcl``). It
+tries each name as printed and escaped, as a pin and then as a port, and
+stops the run on a line it cannot parse (FLW-0096), a name it cannot find
+(FLW-0070) or a violator without a net (FLW-0097). A net driven by an input
+port, which neither step can mend, is written to the log (FLW-0098). On the
+small netlist, with a slew limit of 10 ps, every violator was found: the
+memory's ``wd_in[3]`` now counted towards its driver's ratio, the memory's
+output ``rd_out[5]`` got a pin buffer, and the nets of the input port
+``a`` were logged. A made-up pin name stopped the run with FLW-0070, and a
+line without a slack with FLW-0096. The test netlist and script were not
+committed.
+
+Fifth rebuild from an empty build
+---------------------------------
+
+The build folder was gone again, so both levels were built anew with the
+report reader of commit ``da5b9a2``: ``make -j2 finish-douai_age`` on an
+empty build, at the pinned thread counts (partition 4, its routes 8; top
+8). Partition stage times from the logs: synthesis 107 s, placement 719 s,
+tree 215 s, global route 849 s, detailed route 3,965 s, ECO repair 151 s
+(func) and 90 s (shift), the ECO's re-route 4,246 s, the four
+threshold-voltage sessions 49 to 52 s each, views 47 to 51 s each, GDS
+18 s. The partition's ECO found every name of its slew report (no
+FLW-0070, FLW-0096, FLW-0097 or FLW-0098 in its logs) and logged::
+
+    [INFO FLW-0061] slew drivers: 11 sized up, 0 to LVT, 1 buffered
+    [INFO FLW-0058] 11 cells added or resized in func mode
+    [INFO FLW-0058] 0 cells added or resized in shift mode
+
+The earlier partition runs' counts of these lines are not kept here, so
+whether the reader changed them is not known; the result below differs from
+the fourth rebuild's in a few figures. ``signoff run
+signoff/age_channel.toml -j 6`` on its database, without ``--record``::
+
+    PASS  electrical   13 of 13 items passed, 595 s
+    PASS  slack        30 of 30 items passed, 596 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS age_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with setup 0 (the latch's input), hold +5.8 ps (FF; +3.0 in the fourth
+rebuild), worst slew 280.4 ps (FF), clock slew 28.4 ps at TT, 14.60 mW,
+IR 0.31%, 4,331.8 um2 of cells and 2.051e+05 um of wire; mutants 30 of 30
+and 19 of 20, lines 99.7% and branches 99.3%. ``make THREADS=4
+flat-timing-age_channel scan-shift-age_channel check-layout-age_channel
+picture-age_channel``::
+
+    PASS clk_core_insertion_slow_ps: 340.5 (earliest 300.6)
+    PASS clk_core_skew_slow_ps: 40.0
+    PASS tx_lanes_setup_slow_ps: 6.8
+    PASS tx_lanes_hold_slow_ps: 6.8
+    PASS func_fast_hold_wns_ps: 5.8
+    PASS clk_core_insertion_fast_ps: 226.8 (earliest 189.3)
+    PASS clk_core_skew_fast_ps: 37.4
+    FLAT TIMING PASS
+    SCAN PASS: age_channel: 4 chains shifted for 1874 cycles in 87 s
+    PASS slvt: 0.5% of 30536 cells, 14130 LVT, 16266 RVT, 140 SLVT, limit 25%
+    PASS utilization: 57.1% at the start against the outline's 58% +/- 2, 59.0% at the end
+
+``rx_clk`` read 200.0 to 233.4 ps (skew 33.4) at SS and 118.3 to 140.4
+(22.1) at FF, as before. The picture was drawn anew from this route and
+committed. The register-to-register setup at SS, with the lock-up latch's
+input left out, was read by a timing query on the final database and its
+SPEF (the func constraints, slow corner, the 20 worst endpoints of the
+registers' data pins): +28.0 ps at ``u_forward/read_flit_q[37]``'s D. The
+query script was not committed.
+
+The top was synthesized (170 s) and placed (1,009 s) beside the partition,
+and its tree took 1,346 s once the partition's views existed (1,351 delay
+buffers). Its global-route stage began about 3 h 48 min after the start and
+was running when this record was written; the detailed route, both ECO
+rounds, the threshold-voltage stage, the lane step, the GDS and the top's
+sign-off had not run.
